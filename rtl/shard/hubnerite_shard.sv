@@ -39,6 +39,18 @@ module hubnerite_shard
     localparam int ENTRIES = TRANSACTION_ENTRIES;
 
     // -----------------------------------------------------------------------
+    // Reset
+    // -----------------------------------------------------------------------
+    // The reset pin is registered once, so that the wire from the top ends
+    // on one flop and the reset tree inside starts at a register on this
+    // clock. The top takes this stage into the reset's depth.
+    logic reset_n;
+
+    always_ff @(posedge core_clk) begin
+        reset_n <= rst_n;
+    end
+
+    // -----------------------------------------------------------------------
     // Interconnect
     // -----------------------------------------------------------------------
 
@@ -162,7 +174,7 @@ module hubnerite_shard
 
     shard_input u_input (
         .core_clk        (core_clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .test_mode       (test_mode),
         .req_valid       (req_valid),
         .req_class       (req_class),
@@ -189,7 +201,7 @@ module hubnerite_shard
         .ENTRIES (ENTRIES)
     ) u_table (
         .core_clk           (core_clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .test_mode          (test_mode),
         .class0_tag         (head_tag[0]),
         .class0_set         (head_set[0]),
@@ -244,7 +256,7 @@ module hubnerite_shard
         .WIDTH   (16)
     ) u_wait (
         .core_clk        (core_clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .test_mode       (test_mode),
         .link_valid      (link_valid),
         .link_entry      (link_entry),
@@ -263,7 +275,7 @@ module hubnerite_shard
         .ENTRIES (ENTRIES)
     ) u_recall (
         .core_clk          (core_clk),
-        .rst_n             (rst_n),
+        .rst_n             (reset_n),
         .test_mode         (test_mode),
         .victim_candidates (victim_candidates),
         .victim            (victim),
@@ -287,7 +299,7 @@ module hubnerite_shard
         .ENTRIES (ENTRIES)
     ) u_lookup (
         .core_clk           (core_clk),
-        .rst_n              (rst_n),
+        .rst_n              (reset_n),
         .test_mode          (test_mode),
         .head_valid         (head_valid),
         .head_message       (head_message),
@@ -368,7 +380,7 @@ module hubnerite_shard
 
     directory_array u_array (
         .core_clk     (core_clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_n),
         .test_mode    (test_mode),
         .chip_enable  (sram_chip_enable),
         .write_enable (sram_write_enable),
@@ -384,7 +396,7 @@ module hubnerite_shard
 
     shard_output u_output (
         .core_clk      (core_clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_n),
         .test_mode     (test_mode),
         .push_possible (decide_possible | (|head_valid)),
         .push          (push_valid),
@@ -401,7 +413,7 @@ module hubnerite_shard
 
     shard_registers u_registers (
         .core_clk        (core_clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_n),
         .test_mode       (test_mode),
         .csr_req         (csr_req),
         .csr_write       (csr_write),
@@ -442,7 +454,7 @@ module hubnerite_shard
     // The port inputs join so that busy is already high in the cycle in
     // which their work is held by the shard.
     always_ff @(posedge core_clk) begin
-        if (!rst_n) begin
+        if (!reset_n) begin
             busy <= 1'b1;
         end else begin
             busy <= input_active | pipeline_active | recall_active | output_active | register_active

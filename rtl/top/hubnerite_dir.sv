@@ -37,6 +37,7 @@ module hubnerite_dir
     logic       hub_rst_n;
     logic [7:0] port_rst_n;
     logic [7:0] shard_rst_n;
+    logic [7:0] shard_pin_rst_n;
     logic       register_rst_n;
     logic [7:0] shard_clock;
     logic [7:0] port_clock;
@@ -53,6 +54,7 @@ module hubnerite_dir
         .hub_rst_n      (hub_rst_n),
         .port_rst_n     (port_rst_n),
         .shard_rst_n    (shard_rst_n),
+        .shard_pin_rst_n(shard_pin_rst_n),
         .register_rst_n (register_rst_n)
     );
 
@@ -86,6 +88,7 @@ module hubnerite_dir
             .core_clk        (core_clk),
             .port_clock      (port_clock[p]),
             .rst_n           (port_rst_n[p]),
+            .check_rst_n     (core_rst_n),
             .test_mode       (test_mode),
             .pipe_req_valid  (pipe_req_valid[p]),
             .pipe_req_class  (pipe_req_class[p]),
@@ -101,6 +104,7 @@ module hubnerite_dir
             .core_clk         (core_clk),
             .port_clock       (port_clock[p]),
             .rst_n            (port_rst_n[p]),
+            .check_rst_n      (core_rst_n),
             .test_mode        (test_mode),
             .response_valid   (response_valid[p]),
             .response_data    (response_data[p]),
@@ -131,6 +135,7 @@ module hubnerite_dir
     request_crossbar u_request_crossbar (
         .shard_clock   (shard_clock),
         .shard_rst_n   (shard_rst_n),
+        .check_rst_n   (core_rst_n),
         .test_mode     (test_mode),
         .head_target   (head_target),
         .head_data     (head_data),
@@ -146,6 +151,7 @@ module hubnerite_dir
     response_crossbar u_response_crossbar (
         .shard_clock         (shard_clock),
         .shard_rst_n         (shard_rst_n),
+        .check_rst_n         (core_rst_n),
         .port_clock          (port_clock),
         .port_rst_n          (port_rst_n),
         .test_mode           (test_mode),
@@ -250,7 +256,7 @@ module hubnerite_dir
     // -----------------------------------------------------------------------
     hubnerite_shard u_shard0 (
         .core_clk   (shard_clock[0]),
-        .rst_n      (shard_rst_n[0]),
+        .rst_n      (shard_pin_rst_n[0]),
         .req_valid  (req_valid[0]),
         .req_class  (req_class[0]),
         .req_source (req_source[0]),
@@ -275,7 +281,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard1 (
         .core_clk   (shard_clock[1]),
-        .rst_n      (shard_rst_n[1]),
+        .rst_n      (shard_pin_rst_n[1]),
         .req_valid  (req_valid[1]),
         .req_class  (req_class[1]),
         .req_source (req_source[1]),
@@ -300,7 +306,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard2 (
         .core_clk   (shard_clock[2]),
-        .rst_n      (shard_rst_n[2]),
+        .rst_n      (shard_pin_rst_n[2]),
         .req_valid  (req_valid[2]),
         .req_class  (req_class[2]),
         .req_source (req_source[2]),
@@ -325,7 +331,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard3 (
         .core_clk   (shard_clock[3]),
-        .rst_n      (shard_rst_n[3]),
+        .rst_n      (shard_pin_rst_n[3]),
         .req_valid  (req_valid[3]),
         .req_class  (req_class[3]),
         .req_source (req_source[3]),
@@ -350,7 +356,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard4 (
         .core_clk   (shard_clock[4]),
-        .rst_n      (shard_rst_n[4]),
+        .rst_n      (shard_pin_rst_n[4]),
         .req_valid  (req_valid[4]),
         .req_class  (req_class[4]),
         .req_source (req_source[4]),
@@ -375,7 +381,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard5 (
         .core_clk   (shard_clock[5]),
-        .rst_n      (shard_rst_n[5]),
+        .rst_n      (shard_pin_rst_n[5]),
         .req_valid  (req_valid[5]),
         .req_class  (req_class[5]),
         .req_source (req_source[5]),
@@ -400,7 +406,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard6 (
         .core_clk   (shard_clock[6]),
-        .rst_n      (shard_rst_n[6]),
+        .rst_n      (shard_pin_rst_n[6]),
         .req_valid  (req_valid[6]),
         .req_class  (req_class[6]),
         .req_source (req_source[6]),
@@ -425,7 +431,7 @@ module hubnerite_dir
 
     hubnerite_shard u_shard7 (
         .core_clk   (shard_clock[7]),
-        .rst_n      (shard_rst_n[7]),
+        .rst_n      (shard_pin_rst_n[7]),
         .req_valid  (req_valid[7]),
         .req_class  (req_class[7]),
         .req_source (req_source[7]),

@@ -7,6 +7,9 @@ module message_queue #(
 ) (
     input  logic        clock,
     input  logic        rst_n,
+    // The block's raw core reset, read only by the assertions' disable
+    // conditions, so that no check judges state before any reset has acted.
+    input  logic        check_rst_n,
     input  logic        test_mode,
     input  logic        push,
     input  logic [63:0] push_data,
@@ -133,7 +136,7 @@ module message_queue #(
     assign not_empty = count != 0;
 
     // Credit discipline
-    no_overflow: assert property (@(posedge clock) disable iff (!rst_n) !(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
-    no_underflow: assert property (@(posedge clock) disable iff (!rst_n) !(pop && head_target == '0));
+    no_overflow: assert property (@(posedge clock) disable iff (!rst_n || !check_rst_n) !(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
+    no_underflow: assert property (@(posedge clock) disable iff (!rst_n || !check_rst_n) !(pop && head_target == '0));
 
 endmodule

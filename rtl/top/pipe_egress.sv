@@ -6,6 +6,9 @@ module pipe_egress (
     input  logic        core_clk,
     input  logic        port_clock,
     input  logic        rst_n,
+    // The block's raw core reset, read only by the assertions' disable
+    // conditions, so that no check judges state before any reset has acted.
+    input  logic        check_rst_n,
     input  logic        test_mode,
 
     input  logic        response_valid,
@@ -92,6 +95,6 @@ module pipe_egress (
     assign clock_request = credit_returned | pipe_rsp_valid;
 
     // Credit discipline
-    no_send_without_credit: assert property (@(posedge port_clock) disable iff (!rst_n) !(response_valid && !credit_available));
+    no_send_without_credit: assert property (@(posedge port_clock) disable iff (!rst_n || !check_rst_n) !(response_valid && !credit_available));
 
 endmodule

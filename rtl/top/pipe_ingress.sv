@@ -8,6 +8,9 @@ module pipe_ingress
     input  logic                 core_clk,
     input  logic                 port_clock,
     input  logic                 rst_n,
+    // The block's raw core reset, read only by the assertions' disable
+    // conditions, so that no check judges state before any reset has acted.
+    input  logic                 check_rst_n,
     input  logic                 test_mode,
 
     input  logic                 pipe_req_valid,
@@ -58,6 +61,7 @@ module pipe_ingress
         ) u_queue (
             .clock       (port_clock),
             .rst_n       (rst_n),
+            .check_rst_n (check_rst_n),
             .test_mode   (test_mode),
             .push        (push[c]),
             .push_data   (input_data),

@@ -7,6 +7,9 @@ module request_crossbar
 (
     input  logic [7:0]            shard_clock,
     input  logic [7:0]            shard_rst_n,
+    // The block's raw core reset, read only by the assertions' disable
+    // conditions, so that no check judges state before any reset has acted.
+    input  logic                  check_rst_n,
     input  logic                  test_mode,
 
     // Ingress queue heads, by pipeline and class
@@ -166,7 +169,7 @@ module request_crossbar
         assign clock_request[s] = output_valid | (|request[0]) | (|request[1]) | (|req_credit[s]);
 
         // Credit discipline
-        credit_bound: assert property (@(posedge shard_clock[s]) disable iff (!shard_rst_n[s]) credit_count[0] <= 3'(REQUEST_CREDITS) && credit_count[1] <= 3'(REQUEST_CREDITS));
+        credit_bound: assert property (@(posedge shard_clock[s]) disable iff (!shard_rst_n[s] || !check_rst_n) credit_count[0] <= 3'(REQUEST_CREDITS) && credit_count[1] <= 3'(REQUEST_CREDITS));
     end
 
     // -----------------------------------------------------------------------

@@ -11,6 +11,7 @@ module reset_control (
     output logic       hub_rst_n,
     output logic [7:0] port_rst_n,
     output logic [7:0] shard_rst_n,
+    output logic [7:0] shard_pin_rst_n,
     output logic       register_rst_n
 );
 
@@ -28,7 +29,8 @@ module reset_control (
     );
 
     // Every branch has the same depth, so the top's logic and all shards
-    // leave reset on the same edge.
+    // leave reset on the same edge. The hub's logic, the ports and the
+    // hub-side logic of each shard take two stages behind the synchronizer.
     always_ff @(posedge core_clk) begin
         core_root_n <= core_synchronized_n;
     end
@@ -37,6 +39,19 @@ module reset_control (
         hub_rst_n   <= core_root_n;
         port_rst_n  <= {8{core_root_n}};
         shard_rst_n <= {8{core_root_n}};
+    end
+
+    // Each shard registers its reset pin once more inside, so its pin takes
+    // one stage here. The eight branches are separate registers, each placed
+    // beside its own shard; the flow keeps synthesis from merging them.
+    for (genvar s = 0; s < 8; s++) begin : g_shard_pin
+        (* keep *) logic branch_n;
+
+        always_ff @(posedge core_clk) begin
+            branch_n <= core_synchronized_n;
+        end
+
+        assign shard_pin_rst_n[s] = branch_n;
     end
 
     // -----------------------------------------------------------------------

@@ -7,6 +7,9 @@ module response_crossbar
 (
     input  logic [7:0]            shard_clock,
     input  logic [7:0]            shard_rst_n,
+    // The block's raw core reset, read only by the assertions' disable
+    // conditions, so that no check judges state before any reset has acted.
+    input  logic                  check_rst_n,
     input  logic [7:0]            port_clock,
     input  logic [7:0]            port_rst_n,
     input  logic                  test_mode,
@@ -46,6 +49,7 @@ module response_crossbar
         ) u_buffer (
             .clock       (shard_clock[s]),
             .rst_n       (shard_rst_n[s]),
+            .check_rst_n (check_rst_n),
             .test_mode   (test_mode),
             .push        (rsp_valid[s]),
             .push_data   (line_corrected),
