@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
-.PHONY: all test bench model-test four-state ci-function ci-flow clean
+.PHONY: all test bench model-test four-state ci-function ci-flow clean signoff signoff-top handoff
 
 all: place-shard place-top
 
@@ -15,6 +15,9 @@ all: place-shard place-top
 # ---------------------------------------------------------------------------
 include flow/flow.mk
 include flow/hubnerite_dir.mk
+-include flow/own_checks_scan.mk
+-include flow/own_checks_timing.mk
+-include flow/own_checks_power.mk
 include model/model.mk
 
 # ---------------------------------------------------------------------------
@@ -34,6 +37,47 @@ test: model-test four-state bench
 
 clean:
 	rm -rf build/*
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels from RTL to GDS, the sign-off command on the shard and then on
+# the top, and the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed. SIGNOFF_FLAGS can add --record.
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS := signoff-shard signoff-top four-state scan-shift-shard scan-shift-top \
+                 flat-timing design-share power-ratio ir-drop \
+                 scan-shift-top-fault flat-timing-fault design-share-fault power-ratio-fault ir-drop-fault
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-top: views-top
+	$(SIGNOFF) run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# GDS, LEF, Liberty at each corner, netlist, SPEF and both modes' SDC of
+# each level, gathered in build/handoff.
+HANDOFF := build/handoff
+
+handoff: views-shard views-top
+	@for level in hubnerite_shard hubnerite_dir; do \
+	    results=build/$$level/results/asap7/$$level/base; \
+	    target=$(HANDOFF)/$$level; \
+	    rm -rf $$target && mkdir -p $$target; \
+	    cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$target/; \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $$target/; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$target/; \
+	    ls -l $$target; \
+	done
 
 # ---------------------------------------------------------------------------
 # Continuous integration

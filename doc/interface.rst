@@ -70,7 +70,7 @@ drives each copy's core_clk from its own clock gate.
 Port               Dir    Width    Description
 =================  =====  =======  ==========================================
 core_clk           in     1        gated core clock
-rst_n              in     1        synchronous reset, active low
+rst_n              in     1        synchronous reset, active low, registered
 req_valid          in     1        message valid
 req_class          in     1        message class
 req_source         in     3        sending pipeline

@@ -639,18 +639,24 @@ so the top's logic and all shards leave reset on the same edge.
 ===================  =====  ===============================================
 Stage                Flops  Drives
 ===================  =====  ===============================================
-synchronizer         2      root
-root                 1      every branch
+synchronizer         2      root, shard pin branches
+root                 1      hub, port and shard branches
 hub branch           1      register_sync's core side, control_registers
 port branches        8      pipe_ingress, pipe_egress, the response
                             arbiter and the gate enable of each port
-shard branches       8      rst_n of each shard, its request crossbar
-                            slice, response buffer, gate enable and
-                            release counter
+shard branches       8      each shard's request crossbar slice, response
+                            buffer, gate enable and release counter
+shard pin branches   8      rst_n of each shard, one register placed
+                            beside each shard
+shard reset register 1      in each shard, on its own clock, every
+                            synchronous reset of the shard
 ===================  =====  ===============================================
 
-A branch falls two edges after the synchronizer is cleared, and every gate
-opens on it. The release reaches the branches at the fourth core_clk edge
+The shard pin branch takes the synchronizer's output directly, because the
+shard registers its rst_n once more inside. The wire from the top then ends
+on one flop, and the shard's own reset tree starts at a register. Synthesis
+keeps the eight pin branches apart. A branch falls two edges after the
+synchronizer is cleared, and every gate opens on it. The release reaches the branches at the fourth core_clk edge
 after core_rst_n rises, or the fifth when the rise falls close to an
 edge. core_rst_n is held low for at least 16 core_clk
 cycles, which covers the tree and the first synchronous edges of every

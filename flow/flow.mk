@@ -24,7 +24,7 @@ SIGNOFF_OUT ?= build/signoff/hubnerite_shard
 SHARD_SETTINGS := NUM_CORES TRANSACTION_ENTRIES
 
 .PHONY: synth-shard floorplan-shard gp-shard place-shard abstract-shard early-shard \
-        scan-shard cts-shard route-shard final-shard scan-shift-shard signoff-shard
+        scan-shard cts-shard route-shard final-shard views-shard scan-shift-shard signoff-shard
 
 # ---------------------------------------------------------------------------
 # Helpers
@@ -104,7 +104,7 @@ shard_abstract_command = $(foreach corner,slow typ fast,$(call shard_run,$(FLOW_
 # takes the name 3_place.odb, which the clock tree step reads, and is always
 # made again from 3_5_place_dp.odb.
 shard_stitch_after    := place
-shard_stitch_inputs    = $(SHARD_SDC) $(FLOW_COMMON_DIR)/stitch_scan.tcl
+shard_stitch_inputs    = $(SHARD_SDC) $(FLOW_COMMON_DIR)/stitch_scan.tcl $(SHARD_FLOW_DIR)/place.mk
 shard_stitch_outputs   = $(SHARD_RESULTS)/3_6_place_scan.odb $(SHARD_REPORTS)/scan_chains.txt
 shard_stitch_command   = $(call shard_run,$(FLOW_COMMON_DIR)/stitch_scan.tcl,3_6_place_scan,STITCH_DB=3_5_place_dp.odb STITCH_OUTPUT=3_6_place_scan.odb) && \
                          cp $(SHARD_RESULTS)/3_6_place_scan.odb $(SHARD_PLACED) && \
@@ -139,6 +139,18 @@ shard_final_outputs    = $(SHARD_RESULTS)/6_final.odb $(SHARD_RESULTS)/6_final.g
 shard_final_command    = $(call shard_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
                          $(call shard_run,$(FLOW_COMMON_DIR)/report_corners.tcl,6_2_timing,REPORT_DB=6_final.odb REPORT_NAME=timing_final REPORT_PARASITICS=extracted) && \
                          $(call shard_run,$(FLOW_COMMON_DIR)/save_picture.tcl,6_3_picture,REPORT_DB=6_final.odb REPORT_NAME=hubnerite_shard_routed QT_QPA_PLATFORM=offscreen)
+
+# Hand-off views of the routed shard, one corner a session, with the clock
+# propagated on the extracted wires. The top's clock tree reads the shard's
+# insertion delay from them.
+SHARD_VIEWS_FINAL      = $(SHARD_WORK)/views
+shard_views_after     := final
+shard_views_inputs     = $(SHARD_SDC) $(FLOW_COMMON_DIR)/abstract.tcl
+shard_views_outputs    = $(SHARD_VIEWS_FINAL)/hubnerite_shard.lef \
+                         $(foreach corner,slow typ fast,$(SHARD_VIEWS_FINAL)/hubnerite_shard_$(corner).lib)
+shard_views_command    = $(foreach corner,slow typ fast,$(call shard_run,$(FLOW_COMMON_DIR)/abstract.tcl,7_views_$(corner),\
+                         CORNERS=$(corner) ABSTRACT_DB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+                         ABSTRACT_DIR=$(abspath $(SHARD_VIEWS_FINAL))) && ) true
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -182,11 +194,14 @@ final-shard: route-shard
 	@$(call shard_stage,final)
 	@cat $(SHARD_REPORTS)/timing_final.txt
 
+views-shard: final-shard
+	@$(call shard_stage,views)
+
 # Shift test through every chain of the final netlist, and its own test on
 # an open and a stuck chain
 scan-shift-shard: final-shard
 	$(PYTHON) scripts/scan_shift.py $(SHARD_RESULTS)/6_final.v --work build/scan_shift/hubnerite_shard
 	scripts/scan_shift_fault.sh $(SHARD_RESULTS)/6_final.v
 
-signoff-shard: final-shard
-	$(SIGNOFF) run signoff/hubnerite_shard.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+signoff-shard: views-shard
+	$(SIGNOFF) run signoff/hubnerite_shard.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS)

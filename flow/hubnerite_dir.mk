@@ -26,7 +26,7 @@ SHARD_VIEW_FILES = $(addprefix $(SHARD_VIEWS)/hubnerite_shard,.lef _slow.lib _fa
 
 TOP_SETTINGS := NUM_CORES SHARD_VIEWS
 
-.PHONY: shard-views-top synth-top floorplan-top place-top early-top check-floorplan-top check-floorplan-shard \
+.PHONY: shard-views-top synth-top floorplan-top place-top scan-top cts-top route-top final-top views-top early-top check-floorplan-top check-floorplan-shard \
         check-floorplan-faults
 
 # ---------------------------------------------------------------------------
@@ -126,6 +126,74 @@ top_picture_command   = $(call top_run,$(TOP_FLOW_DIR)/picture.tcl,3_10_density,
                             REPORT_NAME=hubnerite_dir_placed_density QT_QPA_PLATFORM=offscreen) && \
                         cp $(TOP_REPORTS)/hubnerite_dir_placed_density.png $(TOP_WORK)/hubnerite_dir_placed.png
 
+# The synchronizers' first stages, and the reset synchronizers' second
+# stages with their asynchronous clear, have no scan twin (scan_flops.tcl).
+TOP_UNSCANNED         = *first_stage* *u_reset_control*_sync*data_out*
+
+# Scan chains of the top's own flops, stitched on the detailed placement.
+# The stitched database takes the name 3_place.odb, which the clock tree
+# step reads, and is always made again from 3_5_place_dp.odb.
+top_stitch_after     := place
+top_stitch_inputs     = $(TOP_CONFIG) $(FLOW_COMMON_DIR)/stitch_scan.tcl
+top_stitch_outputs    = $(TOP_RESULTS)/3_6_place_scan.odb $(TOP_REPORTS)/scan_chains.txt
+top_stitch_command    = $(call top_run,$(FLOW_COMMON_DIR)/stitch_scan.tcl,3_6_place_scan,STITCH_DB=3_5_place_dp.odb \
+                            STITCH_OUTPUT=3_6_place_scan.odb STITCH_UNSCANNED="$(TOP_UNSCANNED)") && \
+                        cp $(TOP_RESULTS)/3_6_place_scan.odb $(TOP_PLACED) && \
+                        $(call top_run,$(FLOW_COMMON_DIR)/check_design.tcl,3_7_checks_scan,CHECK_DB=3_place.odb \
+                            CHECKS="sdc constrained supply placement")
+
+# From the clock tree onwards the flow reads the routed shard's views
+top_final_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),SHARD_VIEWS=$(abspath $(SHARD_VIEWS_FINAL)) \
+                 FLOORPLAN_DIR=$(abspath $(TOP_PLAN)) $(1))
+top_final_run  = $(call top_final_orfs,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
+SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _slow.lib _fast.lib _typ.lib)
+
+# Clock tree, then setup and hold repair on it
+top_cts_after        := stitch
+top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_SDC) \
+                        $(SHARD_FINAL_VIEW_FILES) $(FLOW_COMMON_DIR)/report_corners.tcl
+top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt
+top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
+                            REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
+
+# Global route with its repair
+top_grt_after        := cts
+top_grt_inputs        = $(FLOW_COMMON_DIR)/report_corners.tcl
+top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/timing_grt.txt
+top_grt_command       = $(call top_final_orfs,do-5_1_grt) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,5_1_timing,REPORT_DB=5_1_grt.odb \
+                            REPORT_NAME=timing_grt REPORT_PARASITICS=global_routing SDC_FILE=$(abspath $(TOP_SDC)))
+
+# Detailed route and filler cells
+top_route_after      := grt
+top_route_inputs      =
+top_route_outputs     = $(TOP_RESULTS)/5_route.odb
+top_route_command     = $(call top_final_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, netlist and GDS with the shards merged, timed on
+# extracted parasitics
+top_final_after      := route
+top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_FLOW_DIR)/picture.tcl \
+                        build/hubnerite_shard/results/asap7/hubnerite_shard/base/6_final.gds
+top_final_outputs     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
+                        $(TOP_RESULTS)/6_final.spef $(TOP_REPORTS)/timing_final.txt
+top_final_command     = $(call top_final_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,6_2_timing,REPORT_DB=6_final.odb \
+                            REPORT_NAME=timing_final REPORT_PARASITICS=extracted SDC_FILE=$(abspath $(TOP_SDC))) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/save_picture.tcl,6_3_picture,REPORT_DB=6_final.odb \
+                            REPORT_NAME=hubnerite_dir_routed QT_QPA_PLATFORM=offscreen)
+
+# Hand-off views of the routed top, one corner a session
+TOP_VIEWS_FINAL       = $(TOP_WORK)/views
+top_views_final_after   := final
+top_views_final_inputs   = $(TOP_SDC) $(FLOW_COMMON_DIR)/abstract.tcl
+top_views_final_outputs  = $(TOP_VIEWS_FINAL)/hubnerite_dir.lef \
+                           $(foreach corner,slow typ fast,$(TOP_VIEWS_FINAL)/hubnerite_dir_$(corner).lib)
+top_views_final_command  = $(foreach corner,slow typ fast,$(call top_final_run,$(FLOW_COMMON_DIR)/abstract.tcl,7_views_$(corner),\
+                           CORNERS=$(corner) ABSTRACT_DB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+                           ABSTRACT_DIR=$(abspath $(TOP_VIEWS_FINAL)) SDC_FILE=$(abspath $(TOP_SDC))) && ) true
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -145,6 +213,26 @@ place-top: floorplan-top
 	@$(call top_stage,place)
 	@$(call top_stage,picture)
 	@cat $(TOP_REPORTS)/cells_placed.txt $(TOP_REPORTS)/timing_placed.txt
+
+scan-top: place-top
+	@$(call top_stage,stitch)
+	@cat $(TOP_REPORTS)/scan_chains.txt
+
+cts-top: scan-top views-shard
+	@$(call top_stage,cts)
+	@cat $(TOP_REPORTS)/timing_cts.txt
+
+route-top: cts-top
+	@$(call top_stage,grt)
+	@$(call top_stage,route)
+	@cat $(TOP_REPORTS)/timing_grt.txt
+
+final-top: route-top
+	@$(call top_stage,final)
+	@cat $(TOP_REPORTS)/timing_final.txt
+
+views-top: final-top
+	@$(call top_stage,views_final)
 
 early-top:
 	signoff run signoff/hubnerite_dir.toml --early \

@@ -28,12 +28,13 @@ sdc  = ["constraints/hubnerite_dir.shift.sdc"]
 name = "fakeram7_256x32"
 
 # The shard, hardened once and placed eight times. Its views are written
-# from the shard's database by the top's flow (make shard-views-top).
+# from the routed shard with its clock tree and extracted wires
+# (make views-shard).
 [[macro]]
 name = "hubnerite_shard"
-lef  = "build/hubnerite_dir/shard_views/hubnerite_shard.lef"
+lef  = "build/hubnerite_shard/views/hubnerite_shard.lef"
 gds  = "build/hubnerite_shard/results/asap7/hubnerite_shard/base/6_final.gds"
-lib  = { slow = "build/hubnerite_dir/shard_views/hubnerite_shard_slow.lib", typical = "build/hubnerite_dir/shard_views/hubnerite_shard_typ.lib", fast = "build/hubnerite_dir/shard_views/hubnerite_shard_fast.lib" }
+lib  = { slow = "build/hubnerite_shard/views/hubnerite_shard_slow.lib", typical = "build/hubnerite_shard/views/hubnerite_shard_typ.lib", fast = "build/hubnerite_shard/views/hubnerite_shard_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Port budgets beyond the specification's

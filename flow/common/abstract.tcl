@@ -2,7 +2,9 @@
 # abstract.tcl   LEF and Liberty of a placed block, one corner
 # ---------------------------------------------------------------------------
 # ABSTRACT_DB names a database in RESULTS_DIR and CORNERS holds one corner.
-# The views go to RESULTS_DIR as DESIGN_NAME.lef and DESIGN_NAME_CORNER.lib.
+# With ABSTRACT_SPEF the clock is propagated on the extracted wires, else
+# placement estimates stand in. The views go to ABSTRACT_DIR (default
+# RESULTS_DIR) as DESIGN_NAME.lef and DESIGN_NAME_CORNER.lib.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -30,12 +32,23 @@ close $sdc_out
 read_sdc $abstract_sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # The model carries the boundary paths from the source latency onwards
+set view_dir $::env(RESULTS_DIR)
+if { [info exists ::env(ABSTRACT_DIR)] && $::env(ABSTRACT_DIR) != "" } {
+  set view_dir $::env(ABSTRACT_DIR)
+}
+file mkdir $view_dir
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+report_clock_latency
+write_timing_model -scene $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
 
 if { $view_corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
 }

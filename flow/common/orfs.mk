@@ -7,7 +7,10 @@ FLOW_COMMON_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON     ?= python3
 OPENROAD   ?= openroad
-NUM_CORES  ?= 8
+# Every stage runs on eight threads whatever the caller asks for, since the
+# placer and router give other results at another count, and the thread
+# count joins every stage key.
+override NUM_CORES := 8
 
 # Tool versions join every stage key
 FLOW_TOOL_VERSIONS := $(shell yosys -V 2>/dev/null | tr -d '\n'); $(shell $(OPENROAD) -version 2>/dev/null | tr -d '\n')

@@ -14,6 +14,7 @@ checkout over an existing build folder reruns nothing that is unchanged.
 import argparse
 import difflib
 import hashlib
+import os
 import subprocess
 import sys
 import time
@@ -89,6 +90,9 @@ def main():
     parser.add_argument("--output", action="append", default=[], help="file the stage must leave")
     parser.add_argument("--setting", action="append", default=[], help="NAME=VALUE that changes the result")
     parser.add_argument("--force", action="store_true", help="run even when the key matches")
+    parser.add_argument("--adopt", action="store_true",
+                        help="store the key for the present outputs without running, after a change that "
+                             "moves a setting but keeps its value (env STAGE_ADOPT=1 does the same)")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- command and arguments, or one shell string")
     arguments = parser.parse_args()
 
@@ -127,6 +131,15 @@ def main():
         print(f"stage {arguments.stage}: earlier run did not finish")
     else:
         print(f"stage {arguments.stage}: no earlier run")
+
+    # Adopt
+    if arguments.adopt or os.environ.get("STAGE_ADOPT") == "1":
+        if missing:
+            sys.exit(f"stage {arguments.stage}: can't adopt, outputs missing: {' '.join(missing)}")
+        manifest_file.write_text("\n".join(lines) + "\n")
+        key_file.write_text(key + "\n")
+        print(f"stage {arguments.stage}: adopted ({key[:12]})")
+        return 0
 
     # Run
     key_file.unlink(missing_ok=True)

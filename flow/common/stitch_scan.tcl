@@ -2,8 +2,8 @@
 # stitch_scan.tcl   Scan chains stitched by placement
 # ---------------------------------------------------------------------------
 # STITCH_DB names the placed database and STITCH_OUTPUT the stitched one,
-# both in RESULTS_DIR. There is one chain for each bit of scan_in, and
-# scan_out must have as many. The order goes to REPORTS_DIR/scan_chains.txt.
+# both in RESULTS_DIR. STITCH_CHAINS lists each chain as index:clock port.
+# The order goes to REPORTS_DIR/scan_chains.txt.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -34,28 +34,98 @@ proc port_bits { block prefix } {
 
 set inputs [port_bits $block scan_in]
 set outputs [port_bits $block scan_out]
-set chains [dict size $inputs]
-if { $chains == 0 || $chains != [dict size $outputs] } {
-  error "stitch: $chains scan_in bits against [dict size $outputs] scan_out bits"
+
+# Bits that already reach a hardened block's scan pins stay as they are
+set chain_clock {}
+foreach entry $::env(STITCH_CHAINS) {
+  lassign [split $entry :] chain clock
+  if { ![dict exists $inputs $chain] || ![dict exists $outputs $chain] } {
+    error "stitch: no scan_in\[$chain\] or scan_out\[$chain\]"
+  }
+  dict set chain_clock $chain $clock
+}
+set chains [dict size $chain_clock]
+if { $chains == 0 } {
+  error "stitch: STITCH_CHAINS names no chain"
+}
+
+# ---------------------------------------------------------------------------
+# Clock domains
+# ---------------------------------------------------------------------------
+# A flop's domain is the clock port that its CLK pin reaches through
+# buffers, inverters and clock gates. Chains never cross domains.
+proc clock_root { iterm } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+    if { [llength [$net getBTerms]] } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver $term
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master_name] } {
+      set iterm [$inst findITerm CLK]
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master_name] } {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
 }
 
 # ---------------------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------------------
 # A scan flop is any cell with SI, SE and QN pins. Every other register
-# with a clock pin would be left off the chains, so it stops the run.
-set flops {}
+# with a clock pin would be left off the chains, so it stops the run,
+# unless STITCH_UNSCANNED names it (synchronizer stages).
+set unscanned {}
+if { [info exists ::env(STITCH_UNSCANNED)] } {
+  set unscanned $::env(STITCH_UNSCANNED)
+}
+set domain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set listed 0
+  foreach pattern $unscanned {
+    if { [string match $pattern [$inst getName]] } {
+      set listed 1
+    }
+  }
+  if { $listed } {
+    continue
+  }
   if { [$master findMTerm SI] != "NULL" && [$master findMTerm SE] != "NULL" && [$master findMTerm QN] != "NULL" } {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { [$box yMin] / $row_height }]]
+    set clock [clock_root [$inst findITerm CLK]]
+    if { $clock == "" } {
+      error "stitch: no clock port found behind [$inst getName]/CLK"
+    }
+    dict lappend domain_flops $clock [list $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { [$box yMin] / $row_height }]]
   } elseif { [$master isSequential] && ![$master isBlock] && ![regexp {^ICG} [$master getName]] } {
     error "stitch: [$inst getName] ([$master getName]) is a register without scan"
   }
 }
-if { [llength $flops] < $chains } {
-  error "stitch: [llength $flops] scan flops for $chains chains"
+dict for {clock members} $domain_flops {
+  set count [llength [lsearch -all [dict values $chain_clock] $clock]]
+  if { $count == 0 } {
+    error "stitch: [llength $members] scan flops on $clock and no chain for it"
+  }
+  if { [llength $members] < $count } {
+    error "stitch: [llength $members] scan flops on $clock for $count chains"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -86,17 +156,21 @@ proc serpentine { flops upward } {
   return $ordered
 }
 
-set by_x [lsort -integer -index 1 $flops]
-set total [llength $by_x]
 set order {}
-for { set chain 0 } { $chain < $chains } { incr chain } {
-  set first [expr { $chain * $total / $chains }]
-  set last [expr { ($chain + 1) * $total / $chains - 1 }]
-  set strip [lrange $by_x $first $last]
-  set middle [expr { [llength $strip] / 2 }]
-  set climb [serpentine [lrange $strip 0 [expr { $middle - 1 }]] 1]
-  set descent [serpentine [lrange $strip $middle end] 0]
-  dict set order $chain [lmap flop [concat $climb $descent] { lindex $flop 0 }]
+dict for {clock members} $domain_flops {
+  set domain_chains [lsort -integer [dict keys [dict filter $chain_clock value $clock]]]
+  set count [llength $domain_chains]
+  set by_x [lsort -integer -index 1 $members]
+  set total [llength $by_x]
+  for { set strip_index 0 } { $strip_index < $count } { incr strip_index } {
+    set first [expr { $strip_index * $total / $count }]
+    set last [expr { ($strip_index + 1) * $total / $count - 1 }]
+    set strip [lrange $by_x $first $last]
+    set middle [expr { [llength $strip] / 2 }]
+    set climb [serpentine [lrange $strip 0 [expr { $middle - 1 }]] 1]
+    set descent [serpentine [lrange $strip $middle end] 0]
+    dict set order [lindex $domain_chains $strip_index] [lmap flop [concat $climb $descent] { lindex $flop 0 }]
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -173,7 +247,7 @@ dict for {chain members} $order {
   [$out_buffer findITerm A] connect $previous
   [$out_buffer findITerm Y] connect $out_net
 
-  lappend report [format "%-6d %6d  %-44s %s" $chain [llength $members] \
+  lappend report [format "%-6d %-9s %6d  %-44s %s" $chain [dict get $chain_clock $chain] [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 
@@ -206,7 +280,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 
-set lines [list [format "%-6s %6s  %-44s %s" "Chain" "Flops" "First" "Last"] {*}$report]
+set lines [list [format "%-6s %-9s %6s  %-44s %s" "Chain" "Clock" "Flops" "First" "Last"] {*}$report]
 set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $file [join $lines "\n"]
 close $file

@@ -32,6 +32,8 @@ export SHARD_LEF      = $(SHARD_VIEWS)/hubnerite_shard.lef
 export SHARD_SLOW_LIB = $(SHARD_VIEWS)/hubnerite_shard_slow.lib
 export SHARD_FAST_LIB = $(SHARD_VIEWS)/hubnerite_shard_fast.lib
 
+SHARD_GDS      ?= $(PROJECT_DIR)/build/hubnerite_shard/results/asap7/hubnerite_shard/base/6_final.gds
+
 export ADDITIONAL_LEFS = $(SHARD_LEF)
 export ADDITIONAL_LIBS = $(SHARD_SLOW_LIB)
 
@@ -106,9 +108,36 @@ export GPL_TIMING_DRIVEN      = 0
 export POST_RESIZE_TCL        = $(TOP_FLOW_DIR)/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/repair_placed.tcl
 
+# Four chains on core_clk and one on reg_clk. Bits 31 to 0 run through the
+# shards' own chains.
+export STITCH_CHAINS          = 32:core_clk 33:core_clk 34:core_clk 35:core_clk 36:reg_clk
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# Each shard's Liberty starts its arcs at its core_clk pin, and its own tree
-# adds the shard's insertion delay behind that pin. The top's tree must
-# reach the shard pins earlier than its own registers by that delay.
+# From the tree onwards the flow reads the routed shard's views, whose
+# Liberty gives the shard's own insertion delay behind its core_clk pin.
+# The tree builder balances the shard pins against the top's registers by
+# that delay, so that both levels see one clock.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+# Margins in ps. Hold inside a shard reads a few ps worse in flat timing
+# than alone, and the top's paths into the shards carry that too.
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 15
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
+
+# ---------------------------------------------------------------------------
+# Routing and finishing
+# ---------------------------------------------------------------------------
+# The shards' GDS joins the top's at the merge. M8 and M9 carry only the
+# supply mesh and have no resistance in the platform, which stops the
+# final report's drop analysis, so they get the extraction rules' values.
+export ADDITIONAL_GDS         = $(SHARD_GDS)
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/layer_rc.tcl
+export QT_QPA_PLATFORM        = offscreen

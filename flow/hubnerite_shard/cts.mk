@@ -17,7 +17,7 @@ export SHARD_FUNC_SDC         = $(PROJECT_DIR)/constraints/hubnerite_shard.func.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
-# Margins in ps. Hold margin covers the gap between placement estimates and
+# Margins in ps. Both cover the gap between placement estimates and
 # extracted parasitics, and the flat timing of the top.
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 25
 export HOLD_SLACK_MARGIN      = 15

@@ -10,3 +10,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/connect_supply.tcl
 export POST_RESIZE_TCL        = $(SHARD_FLOW_DIR)/repair_setup.tcl
+
+# Repair sizes drivers on estimated wires. The first routed shard had one
+# repair buffer 18 ps over the 320 ps slew limit once extracted, so every
+# repair keeps 15% of slew and capacitance in hand.
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
+
+# Four scan chains, all on core_clk, stitched after detailed placement
+export STITCH_CHAINS          = 0:core_clk 1:core_clk 2:core_clk 3:core_clk
