@@ -60,7 +60,8 @@
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=queues"
+      "+test=queues",
+      "+test=locks"
     ]
   },
   "spec": "doc/specification.rst",

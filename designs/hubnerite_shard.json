@@ -48,7 +48,8 @@
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=queues"
+      "+test=queues",
+      "+test=locks"
     ],
     "instance": "dut.u_shard0"
   },

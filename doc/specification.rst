@@ -1012,7 +1012,7 @@ Power is taken at the typical corner.
 
 The testbench is written from this specification and the interface
 specification. It runs on the RTL through the sign-off command's bench
-check, and all ten runs in the following table pass.
+check, and all eleven runs in the following table pass.
 
 ===================  ===========================================  =========
 Run                  Content                                      Figure
@@ -1048,21 +1048,36 @@ test=queues          every wait slot and table entry of each
                      shard, each entry drained alone, the
                      request crossbar's round robin, an install
                      after a double error and CLEAR_WAY
+test=locks           on shards 0 and 5: responses that echo tags
+                     with each bit set or cleared, replays over
+                     six draining entries in round-robin order,
+                     a waiter decided while seven ways of its
+                     set are locked, an ACQUIRE behind a
+                     RELEASE when new messages take the freed
+                     way, an eviction in each of the 16 table
+                     entries, and the victim from every pointer
+                     position with 0 to 7 ways locked
 ===================  ===========================================  =========
 
-Every run also checks pipe_rsp_data in every cycle. The sign-off command's
-mutants check catches 27 of 30 mutants in its full draw and 17 of 20 in
-control logic, and the runs cover 97.4% of the RTL's lines and 97.6% of its
-branches (run record 03). The shard's own configuration draws its mutants
-from the shard's modules alone, and that draw is not met yet (19 of 30).
+Every run also checks pipe_rsp_data in every cycle. test=ecc also sends
+two corrected hits back to back, so that the second passes through the
+retry register. The sign-off command's mutants check catches 27 of 30
+mutants in its full draw and 17 of 20 in control logic, and the runs cover
+97.4% of the RTL's lines and 97.6% of its branches (run record 03). The
+shard's own configuration draws its mutants from the shard's modules alone
+and catches 26 of 30 and 17 of 20 (run record 06). Its survivors keep busy
+high, which only holds the shard's clock gate open, or leave a field
+unreset that is written before it is ever read, or make a victim search
+fail that Issue never lets happen.
 
 The one-access-per-edge rule of the SRAMs is asserted in lookup_pipeline
 (section 3.2), and the assertions are active in every run. The testbench's
 own SRAM model has no such check. The four-state reset simulation
 (tests/four_state) and the floorplan check (scripts/check_floorplan.py)
-pass; the scan shift simulation (scripts/scan_shift.py) passes through
-every chain of the shard's final netlist. The top's chains are not
-stitched yet.
+pass. The scan shift simulation (scripts/scan_shift.py) passes through
+every chain of the shard's final netlist, and through all 37 chains of
+the placed top's netlist with the shard's final netlist in each shard
+(run record 06).
 
 16. Protocol Model
 ==================

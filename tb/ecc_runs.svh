@@ -347,6 +347,44 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Two corrected reads back to back
+  // ---------------------------------------------------------------------------
+  // Two hits reach the shard in consecutive cycles and both read a single-bit
+  // error, so the second is cancelled while the first holds the replay
+  // register and must read its set again. Stray acknowledgements, sent in
+  // several numbers and at several delays, go ahead of that second read and
+  // move it in time.
+  task automatic ecc_two_reads_back_to_back(int shard, int acks, int ack_delay);
+    logic [31:0] first  = make_line(fresh_tag(), shard, 90);
+    logic [31:0] second = make_line(fresh_tag(), shard, 91);
+    int          first_id;
+    int          second_id;
+
+    snapshot_errors(shard);
+    inject(shard, 90, 0, 3 + shard, 0, 0, 0);
+    expect_acquire(1, first);
+    inject(shard, 91, 0, 12 + shard, 0, 0, 0);
+    expect_acquire(2, second);
+    cycles(30);
+
+    first_id  = acquire(1, first);
+    second_id = acquire(2, second);
+    repeat (acks)
+      void'(send_raw(3, OP_ACK_CLEAN, 1, random_line_in(shard), CODE_UNEXPECTED_ACK, ack_delay));
+    wait_answer(1, first_id);
+    wait_answer(2, second_id);
+    wait_quiet();
+    if (!pipe[1].pending[first_id] && !pipe[2].pending[second_id] &&
+        (pipe[1].last_response[first_id][63:60] != RSP_GRANT ||
+         pipe[2].last_response[second_id][63:60] != RSP_GRANT))
+      bench_fail($sformatf("shard %0d: corrected hits back to back got %s and %s", shard,
+                           describe_response(pipe[1].last_response[first_id]),
+                           describe_response(pipe[2].last_response[second_id])));
+    expect_errors(shard, SHARD_CORRECTED_COUNT, 2, "CORRECTED_COUNT after two reads back to back");
+    release_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=ecc
   // ---------------------------------------------------------------------------
   task automatic run_ecc();
@@ -365,4 +403,8 @@
       ecc_correction_against_completion(shard);
       ecc_every_way(shard);
     end
+    for (int shard = 0; shard < SHARDS; shard += 5)
+      for (int acks = 0; acks < 4; acks++)
+        for (int ack_delay = 0; ack_delay < 6; ack_delay++)
+          ecc_two_reads_back_to_back(shard, acks, ack_delay);
   endtask

@@ -704,6 +704,7 @@ module hubnerite_dir_tb;
   `include "ecc_runs.svh"
   `include "reset_runs.svh"
   `include "queue_runs.svh"
+  `include "lock_runs.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -732,7 +733,7 @@ module hubnerite_dir_tb;
     $display("NOTE test=%s core_clk %0.3f ns seed %0d", test_name, core_period_ns, seed);
 
     case (test_name)
-      "collisions", "ecc", "queues": watchdog_cycles = 150000;
+      "collisions", "ecc", "queues", "locks": watchdog_cycles = 150000;
       default:                       watchdog_cycles = 60000;
     endcase
     start_block();
@@ -747,6 +748,7 @@ module hubnerite_dir_tb;
       "reset_core": run_reset_core();
       "reset_reg":  run_reset_reg();
       "queues":     run_queues();
+      "locks":      run_locks();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(test_name != "idle");

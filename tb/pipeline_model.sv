@@ -66,6 +66,7 @@ package pipeline_model_pkg;
     int          pending_count;
     int          next_id;
     int          line_pending[bit [31:0]];
+    longint      release_edge[bit [31:0]];
 
     // ------------------------------------------------------------------------
     // Cache
@@ -121,6 +122,7 @@ package pipeline_model_pkg;
       pending_count = 0;
       next_id       = 1;
       line_pending.delete();
+      release_edge.delete();
       cache_version.delete();
       cache_dirty.delete();
     endfunction
@@ -278,6 +280,7 @@ package pipeline_model_pkg;
             ledger.drop(index, line);
             message.data[63:60] = opcode;
             pending_opcode[id]  = opcode;
+            release_edge[line]  = cycle + 1;
           end
           if (opcode == OP_ACQUIRE)
             ledger.acquire_sent(index, line);
@@ -408,6 +411,12 @@ package pipeline_model_pkg;
       grants++;
       last_grant_edge = cycle;
       ledger.acquire_answered(index, line);
+
+      // An ACQUIRE sent before this pipeline's own later RELEASE of the line
+      // is decided before it, so its GRANT gives no ownership now.
+      if (release_edge.exists(line) && pending_edge[id] < release_edge[line])
+        return;
+
       if (holds(line)) begin
         if (ledger.holder_of(line) != index)
           bench_fail($sformatf("%s was granted line %08h that the ledger gives to %0d", name(),
