@@ -71,6 +71,13 @@ def snap_down(value, step):
     return math.floor(round(value / step, 6)) * step
 
 
+def lcm_step(first, second):
+    # Least common multiple of two grid steps in um, on a 1 nm base
+    first_nm = round(first * 1000)
+    second_nm = round(second * 1000)
+    return first_nm * second_nm // math.gcd(first_nm, second_nm) / 1000
+
+
 def on_track(value, layer):
     pitch = TRACK_PITCH[layer]
     offset = TRACK_OFFSET[layer]
@@ -158,9 +165,13 @@ def derive_outline(shard_width, shard_height, areas):
     shard_width = snap_up(shard_width, SITE_WIDTH)
     shard_height = snap_up(shard_height, ROW_HEIGHT)
 
-    # West arm columns, then the south row across both arms
+    # West arm columns, then the south row across both arms. Each column
+    # starts on both the site grid and the M5 track grid, so that the
+    # shard's M5 pins fall on the top's tracks. Half a pitch off, the
+    # router found no access point on some of them.
     west = EDGE_MARGIN + SIDE_STRIP
-    columns = [west + k * (shard_width + CHANNEL) for k in range(4)]
+    column_grid = lcm_step(SITE_WIDTH, TRACK_PITCH["M5"])
+    columns = [snap_up(west + k * (shard_width + CHANNEL), column_grid) for k in range(4)]
     die_width = 2 * (columns[1] + shard_width) + CHANNEL
     core_width = die_width - 2 * EDGE_MARGIN
 

@@ -9,7 +9,9 @@ module clock_control (
 
     input  logic [7:0] shard_rst_n,
     input  logic [7:0] shard_busy,
+    input  logic [7:0] shard_send,
     input  logic [7:0] shard_request,
+    output logic [7:0] shard_pin_clock,
     output logic [7:0] shard_clock,
 
     input  logic [7:0] port_rst_n,
@@ -20,12 +22,21 @@ module clock_control (
     // -----------------------------------------------------------------------
     // Shard gates
     // -----------------------------------------------------------------------
-    // The gate stays open for a few edges after release, until the shard's
-    // registered busy covers its initialization sweep.
+    // Each shard has two gates. The pin gate clocks the shard itself, and is
+    // clocked ahead of the top's registers by the shard's own insertion
+    // delay, so its enable comes only from registers: the shard's busy and
+    // the hub's registers that drive the shard's inputs. The slice gate
+    // clocks the hub's registers of that shard, which also load on the
+    // shard's outputs (rsp_valid, req_credit). A shard output that opened the
+    // pin gate would have to cross the hub and come back within the shard's
+    // early clock edge. The pin gate stays open for a few edges after
+    // release, until the shard's registered busy covers its initialization
+    // sweep.
     localparam logic [1:0] RELEASE_EDGES = 2'd3;
 
     for (genvar s = 0; s < 8; s++) begin : g_shard
         logic [1:0] release_count;
+        logic       pin_enable;
         logic       enable;
 
         always_ff @(posedge core_clk) begin
@@ -36,11 +47,20 @@ module clock_control (
             end
         end
 
-        assign enable = ~shard_rst_n[s]
-                      | (release_count != 0)
-                      | shard_busy[s]
-                      | shard_request[s]
-                      | force_clocks;
+        assign pin_enable = ~shard_rst_n[s]
+                          | (release_count != 0)
+                          | shard_busy[s]
+                          | shard_send[s]
+                          | force_clocks;
+
+        assign enable = pin_enable | shard_request[s];
+
+        clock_gate u_pin_gate (
+            .clock       (core_clk),
+            .enable      (pin_enable),
+            .test_enable (test_mode),
+            .gated_clock (shard_pin_clock[s])
+        );
 
         clock_gate u_gate (
             .clock       (core_clk),

@@ -40,6 +40,8 @@ module hubnerite_dir
     logic [7:0] shard_pin_rst_n;
     logic       register_rst_n;
     logic [7:0] shard_clock;
+    logic [7:0] shard_pin_clock;
+    logic [7:0] shard_send;
     logic [7:0] port_clock;
     logic [7:0] shard_busy;
     logic [7:0] shard_clock_request;
@@ -64,7 +66,9 @@ module hubnerite_dir
         .force_clocks  (force_clocks),
         .shard_rst_n   (shard_rst_n),
         .shard_busy    (shard_busy),
+        .shard_send    (shard_send),
         .shard_request (shard_clock_request),
+        .shard_pin_clock (shard_pin_clock),
         .shard_clock   (shard_clock),
         .port_rst_n    (port_rst_n),
         .port_request  (port_clock_request),
@@ -243,6 +247,12 @@ module hubnerite_dir
     // -----------------------------------------------------------------------
     // Clock requests
     // -----------------------------------------------------------------------
+    // What the hub presents at a shard's inputs, which the shard must take
+    assign shard_send = req_valid
+                      | rsp_credit
+                      | shard_csr_req
+                      | shard_pending;
+
     assign shard_clock_request = request_clock_request
                                | response_clock_request
                                | shard_pending
@@ -255,7 +265,7 @@ module hubnerite_dir
     // Shards
     // -----------------------------------------------------------------------
     hubnerite_shard u_shard0 (
-        .core_clk   (shard_clock[0]),
+        .core_clk   (shard_pin_clock[0]),
         .rst_n      (shard_pin_rst_n[0]),
         .req_valid  (req_valid[0]),
         .req_class  (req_class[0]),
@@ -280,7 +290,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard1 (
-        .core_clk   (shard_clock[1]),
+        .core_clk   (shard_pin_clock[1]),
         .rst_n      (shard_pin_rst_n[1]),
         .req_valid  (req_valid[1]),
         .req_class  (req_class[1]),
@@ -305,7 +315,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard2 (
-        .core_clk   (shard_clock[2]),
+        .core_clk   (shard_pin_clock[2]),
         .rst_n      (shard_pin_rst_n[2]),
         .req_valid  (req_valid[2]),
         .req_class  (req_class[2]),
@@ -330,7 +340,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard3 (
-        .core_clk   (shard_clock[3]),
+        .core_clk   (shard_pin_clock[3]),
         .rst_n      (shard_pin_rst_n[3]),
         .req_valid  (req_valid[3]),
         .req_class  (req_class[3]),
@@ -355,7 +365,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard4 (
-        .core_clk   (shard_clock[4]),
+        .core_clk   (shard_pin_clock[4]),
         .rst_n      (shard_pin_rst_n[4]),
         .req_valid  (req_valid[4]),
         .req_class  (req_class[4]),
@@ -380,7 +390,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard5 (
-        .core_clk   (shard_clock[5]),
+        .core_clk   (shard_pin_clock[5]),
         .rst_n      (shard_pin_rst_n[5]),
         .req_valid  (req_valid[5]),
         .req_class  (req_class[5]),
@@ -405,7 +415,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard6 (
-        .core_clk   (shard_clock[6]),
+        .core_clk   (shard_pin_clock[6]),
         .rst_n      (shard_pin_rst_n[6]),
         .req_valid  (req_valid[6]),
         .req_class  (req_class[6]),
@@ -430,7 +440,7 @@ module hubnerite_dir
     );
 
     hubnerite_shard u_shard7 (
-        .core_clk   (shard_clock[7]),
+        .core_clk   (shard_pin_clock[7]),
         .rst_n      (shard_pin_rst_n[7]),
         .req_valid  (req_valid[7]),
         .req_class  (req_class[7]),
