@@ -87,14 +87,14 @@ reg_clk    100 MHz (10 ns),           100 MHz (10 ns)             west
 Both clocks are timed with 35 ps of setup and 8 ps of hold uncertainty. No
 phase relation between them is needed, because the block crosses between
 them only in its register port synchronizers. The block builds its own
-clock trees, including its clock gates (112 at the top and 15 in each
+clock trees, including its clock gates (120 at the top and 15 in each
 shard) and the trees inside the eight shards. Its insertion delay from each clock pin will be given by its
 Liberty view, and the chip's tree must balance the chip registers that
 talk to the block against that delay. The shard's own tree has been
 built (272 ps mean insertion at SS, 162 ps at FF, in its first routed
 run); the top's tree has not, so the block's figure is not known yet.
 
-Setting CONTROL[0] through the register port holds the 16 first-level
+Setting CONTROL[0] through the register port holds the 24 first-level
 clock gates open (one per shard and one per pipeline port). The gates
 below them keep following their own enables, so the block's idle power is
 not reached while CONTROL[0] is set.

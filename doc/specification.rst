@@ -113,7 +113,7 @@ register_sync        1      four-phase handshake between reg_clk and
                             core_clk, data held stable while it crosses
 control_registers    1      IDENTITY, CONTROL, STATUS and SCRATCH,
                             registered bus to the shards
-clock_control        1      the 16 first-level clock gates and their
+clock_control        1      the 24 first-level clock gates and their
                             enables
 reset_control        1      reset synchronizers and the core reset tree
 ===================  =====  ===============================================
@@ -526,20 +526,27 @@ sync_cell synchronizers while the address and data are held stable.
 8.2 First level at the top
 --------------------------
 
-clock_control holds one clock gate per shard, which drives that shard's
-core_clk pin, and one per pipeline port. Their enables are listed in the
-following table. Every term comes from a flop.
+clock_control holds two clock gates per shard and one per pipeline port.
+A shard's pin gate drives its core_clk pin, and its slice gate drives the
+hub's registers of that shard (the request crossbar's output register and
+credit counters, and the response buffer). The pin gate is clocked ahead
+of the top's registers by the shard's own insertion delay, so its enable
+takes no shard output, which would have to cross the hub and come back
+within that earlier edge. The enables are listed in the following table.
+Every term comes from a flop.
 
 =================  ========================================================
 Gate               Enabled while
 =================  ========================================================
-shard s            shard s's reset branch is low, and for 3 edges after
-                   its release. The shard drives busy. An ingress queue
-                   head targets the shard and a credit of its class is
-                   held. The crossbar output register holds a message, or
-                   the shard pulses req_credit. The response buffer holds
-                   or receives a response or returns a credit. A register
-                   access is on the bus or awaited. CONTROL[0] is set.
+shard s pin        shard s's reset branch is low, and for 3 edges after
+                   its release. The shard drives busy. The crossbar output
+                   register holds a message for the shard, a response
+                   credit is returned to it, or a register access for it
+                   is on the bus or awaited. CONTROL[0] is set.
+shard s slice      the pin gate is enabled, or an ingress queue head
+                   targets the shard and a credit of its class is held,
+                   or the shard pulses req_credit, or the response buffer
+                   holds or receives a response.
 port p             port p's reset branch is low. The input port register
                    holds a message, a class queue holds one, a credit
                    pulse is pending or being sent, the credit input
@@ -564,8 +571,9 @@ core_clk            reset_control, clock_control's release counters,
 port clock p        pipe_ingress class queues and credit return,
                     pipe_egress credit counter and output port registers,
                     the response arbiter of pipeline p
-shard clock s       the shard, the request crossbar slice of shard s, and
-                    the response buffer of shard s with its credit return
+shard pin clock s   shard s
+slice clock s       the request crossbar slice of shard s, and the
+                    response buffer of shard s with its credit return
 ==================  =======================================================
 
 The input port register and the credit input register run on the ungated
@@ -587,13 +595,14 @@ gates are counted in the following table.
 ==========================================  =====  =====  =================
 Gate                                        Per    Count  Clock above it
 ==========================================  =====  =====  =================
-shard clock                                 shard  8      core_clk
+shard pin clock                             shard  8      core_clk
+shard slice clock                           shard  8      core_clk
 port clock                                  port   8      core_clk
 ingress queue entry                         entry  64     port clock
 output port data register                   port   8      port clock
-crossbar output register fields             shard  8      shard clock
-response buffer entry                       entry  16     shard clock
-Top in total                                       112
+crossbar output register fields             shard  8      slice clock
+response buffer entry                       entry  16     slice clock
+Top in total                                       120
 shard unit                                  unit   7      shard clock
 SRAM way                                    way    8      shard clock
 Each shard in total                                15
@@ -607,7 +616,7 @@ levels, and each shard's test_mode pin is wired to it. While test_mode is
 1, every gate is open. test_mode has no other use, and the func-mode
 constraints of both levels hold it at 0.
 
-CONTROL[0] joins the enables of the 16 first-level gates and nothing else.
+CONTROL[0] joins the enables of the 24 first-level gates and nothing else.
 It keeps every shard and port clock running, while the second-level gates
 keep following their own enables. It does not drive test_mode.
 
@@ -618,11 +627,13 @@ A clock gate adds its delay to every branch below it. The gates are placed
 near the root of each tree, so that the tree is balanced with the gate
 delay inside every branch. At the top, the shard's clock passes through its
 first-level gate and then through the shard's own tree and second-level
-gate. The shard's insertion delay from its core_clk pin to its flops is to
-be measured at the shard's clock tree synthesis, which has not been run.
-The top's tree must add that delay as the latency of each shard's core_clk
-pin, so that the hub registers that exchange data with a shard are clocked
-at the same time as the shard's port registers.
+gate. The shard's insertion delay from its core_clk pin to its flops is 274 ps
+at SS and 163 ps at FF (run 06), and the routed shard's Liberty carries it.
+The top's tree builder reads it from there and reaches each shard's
+core_clk pin that much earlier than the top's registers, so that the hub
+registers that exchange data with a shard are clocked at the same time as
+the shard's port registers. Each shard's pin gate is placed beside the
+shard's clock pin for that reason.
 
 9. Resets
 =========
