@@ -15,9 +15,9 @@ all: place-shard place-top
 # ---------------------------------------------------------------------------
 include flow/flow.mk
 include flow/hubnerite_dir.mk
--include flow/own_checks_scan.mk
--include flow/own_checks_timing.mk
--include flow/own_checks_power.mk
+include flow/own_checks_scan.mk
+include flow/own_checks_timing.mk
+include flow/own_checks_power.mk
 include model/model.mk
 
 # ---------------------------------------------------------------------------
@@ -84,7 +84,7 @@ handoff: views-shard views-top
 # ---------------------------------------------------------------------------
 # The function checks and the flow run side by side in .ci/run.
 ci-function: model-test four-state
-	$(SIGNOFF) run signoff/hubnerite_dir.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_function
+	$(SIGNOFF) run signoff/hubnerite_dir.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_function
 	$(SIGNOFF) run signoff/hubnerite_shard.toml --only lock,design --out build/signoff/ci_shard_design
 
 ci-flow: place-shard check-floorplan-shard early-shard synth-top early-top

@@ -120,8 +120,11 @@ specification, section 9.1).
 
 The block is full scan with 37 chains on scan_in[36:0] and scan_out[36:0].
 Their assignment to shards, clocks and the top is given in section 10 of
-the design specification. The chains have not been stitched yet, and
-until they are, scan_out is driven to 0. A shift runs with scan_en and
+the design specification. Chains 0 to 31 run through the shards, four to a
+shard, with 871 or 872 flops each. Chains 32 to 35 hold the top's core_clk
+flops (1,978 or 1,979 each) and chain 36 its 88 reg_clk flops (run 07).
+The synchronizers' first stages and the reset synchronizers are on no
+chain. A shift runs with scan_en and
 test_mode at 1, both clocks at 100 MHz, and core_rst_n and reg_rst_n held
 high. test_mode stays at 1 for capture too, which opens every clock gate
 at both levels, and is 0 in functional operation. The register port has no
@@ -155,16 +158,21 @@ View          Content
 ============  ==============================================================
 GDS           layout, SRAMs referenced by their kit names
 LEF           outline, pins, obstructions and supply pins
-Liberty       timing model of the ports at the slow and fast corners
+Liberty       timing model of the ports at the slow, typical and fast corners
 Netlist       Verilog netlist after the last ECO
 SPEF          parasitics of the routed design
 SDC           constraints of the func and shift modes
 ============  ==============================================================
 
-None of the hand-off views has been built yet. The shard's LEF and Liberty
-are built from its placed database for the top's own flow only. Until both
-levels pass sign-off, the delivered views are from the best routed
-database, and the README says that the design is not signed off.
+make handoff gathers the views of both levels in build/handoff. The
+Liberty is written one corner a session from the routed database with its
+extracted wires and propagated clock, from the SDC without its driving
+cells. The shard's views exist from run 06; the top has not been routed
+yet, so its views have not been built. Until both levels pass sign-off,
+the delivered views are from the best routed database, and the README says
+that the design is not signed off. The SDC files source the sign-off
+command's helper for port budgets (at_mean_arrival), which counts each
+budget from the mean clock arrival of the registers.
 
 8. Obligations of the Pipelines and the Register Initiator
 ===========================================================

@@ -659,7 +659,7 @@ shard branches       8      each shard's request crossbar slice, response
                             buffer, gate enable and release counter
 shard pin branches   8      rst_n of each shard, one register placed
                             beside each shard
-shard reset register 1      in each shard, on its own clock, every
+shard reset          1      in each shard, on its own clock, every
                             synchronous reset of the shard
 ===================  =====  ===============================================
 
@@ -1109,10 +1109,15 @@ Stage                  Shard                      Top
 Synthesis              built, scan flops mapped   built, scan flops mapped
 Floorplan, power grid  built                      built
 Placement              built, setup met at SS     built, setup met at SS
-Scan stitching         built, four chains         not built
-Clock tree             built, 272 ps mean         not built
-                       insertion at SS
-Routing, GDS           built, setup -62 ps at SS  not built
-                       after extraction
-Views for the top      placed views, ideal clock  -
+Scan stitching         built, four chains         built, five chains
+Clock tree             built, 274 ps mean         built, setup -158 ps and
+                       insertion at SS            hold -110 ps, hold not
+                                                  repaired
+Routing, GDS           built, setup +14 ps and    global route not
+                       hold +13 ps extracted      converged
+Views                  from the routed shard,     not built
+                       one corner a session
+Sign-off               all checks but rtl pass    not run
 =====================  =========================  =========================
+
+The figures are those of run 06 for the shard and run 07 for the top.

@@ -6,16 +6,22 @@ Each run that decided something has a record beside this file. The table
 below lists them, newest last. Slack is setup slack at SS in func mode,
 hold is at FF, and area is the standard-cell area without SRAMs.
 
-===  ==============================  ==========  =======  ========  ====  ========  =====  ========  =======
-Run  Level and change                Stage       WNS ps   TNS ps    Hold  Overflow  DRC    Area um2  Commit
-===  ==============================  ==========  =======  ========  ====  ========  =====  ========  =======
-01   shard, table size trials        synthesis   n/a      n/a       n/a   n/a       n/a    3,776     3bcabaa
-02   shard, 32 entries               placement   +2.4     0         n/a   n/a       n/a    n/r       a326bb9
-02   shard, 16 entries               placement   +17.3    0         n/a   0         n/a    3,607     a326bb9
-04   top, hub split, ideal views     placement   +4.0     0         n/a   n/a       n/a    6,867     922c36e
-05   shard, first full pass          GDS         -62.2    -1,069    +7.7  0         0      n/r       9853d4c
-===  ==============================  ==========  =======  ========  ====  ========  =====  ========  =======
+===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
+Run  Level and change                Stage       WNS ps   TNS ps    Hold    Overflow  DRC    Area um2  Commit
+===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
+01   shard, table size trials        synthesis   n/a      n/a       n/a     n/a       n/a    3,776     3bcabaa
+02   shard, 32 entries               placement   +2.4     0         n/a     n/a       n/a    n/r       a326bb9
+02   shard, 16 entries               placement   +17.3    0         n/a     0         n/a    3,607     a326bb9
+04   top, hub split, ideal views     placement   +4.0     0         n/a     n/a       n/a    6,867     922c36e
+05   shard, first full pass          GDS         -62.2    -1,069    +7.7    0         0      n/r       9853d4c
+06   shard, registered reset         GDS         +14.4    0         +13.0   0         0      3,794     c2a6404
+07   top, one gate per shard         clock tree  -224.0   n/r       n/r     n/r       n/a    n/r       7b62a2c
+07   top, pin and slice gates        clock tree  -158.4   -338      -109.8  n/r       n/a    7,026     1df59ac
+===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
 protocol models) and has no row here. n/a: not applicable at that stage. n/r: not recorded. Overflow is from a
-global route of the placed database.
+global route of the placed database. The clock-tree rows of run 07 are on
+estimated wires, with hold not repaired, and the area is the placed one.
+runs/signoff.csv holds the main figures of the last whole sign-off run of
+each level, as the sign-off command wrote them.

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # hubnerite_dir.toml   Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include = "signoff/hubnerite_dir.limits.toml"
+include = ["signoff/hubnerite_dir.limits.toml", "signoff/hubnerite_dir.power.toml"]
 design  = "designs/hubnerite_dir.json"
 patience = 4
 
@@ -55,3 +55,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace every flop after synthesis, and the chains are stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The supply enters at the bumps, on a 50 um grid over the L. The floorplan
+# generator writes their points, and the committed copy must equal the one
+# that the build wrote.
+[[rebuilt]]
+committed = "signoff/hubnerite_dir.power.toml"
+built     = "build/hubnerite_dir/floorplan/power_sources.toml"
+

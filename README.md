@@ -12,48 +12,54 @@ of eight ways in eight 256x32 SRAMs with SEC-DED protection, a transaction
 table of in-flight recalls, per-line wait queues and the recall engine. It
 is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
-![Placed top](runs/pictures/top_placed.png)
+![Routed shard](runs/pictures/shard_routed.png)
 
-The placed top (run 04), as a placement density map: six shards in the
-west arm and two in the south-east arm around the crypto engine's quarter,
-the hub with the crossbars and queues at the centre of the south edge.
+The routed shard (run 06), as a placement picture: the eight 256x32 SRAMs
+along the north edge, the logic below them, and the pins on the south edge.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 800 MHz with setup
-met at SS; the shard has been taken through clock tree, routing and GDS and
-through a first whole `signoff` run, which leaves four open items (listed
-in `signoff/pending`); the top has no clock tree, scan chains or routing
-yet. RTL freeze has not been declared. Each figure names the run or commit
-it comes from.
+The design is not signed off, and RTL freeze has not been declared. The
+shard is routed, meets setup and hold at extracted parasitics, and passes
+every sign-off check but rtl, whose mismatch is not diagnosed (run 06).
+The top has been taken through placement, scan stitching and the clock
+tree with the routed shard's views (run 07); its global route had not
+converged when this session stopped, so the top has no routing, GDS or
+sign-off run yet, and the project's own top-level checks (flat timing,
+power ratios, IR drop, scan shift of the final netlist) have not run on it.
+The last RTL change (a pin gate and a slice gate for each shard, commit
+1df59ac) answers the first clock tree's enable miss and has been run
+through the bench, mutants, coverage and the four-state check, and through
+the top's flow up to the clock tree. Open items stand in
+`signoff/pending`. Each figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, runs/03 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, runs/03 | met |
-| Testbench, mutants, coverage (top) | all runs pass; 26 of 30, 14 of 20; 90% | 10 of 10; 27 of 30, 17 of 20; 97.4% lines, 97.6% branches | runs/03 | met |
-| Shard mutants (the shard's own draw) | 26 of 30 | 19 of 30 | runs/05 | open |
-| Shard cells (planned 25,000) | locked size 50,000; synthesis may hold 1.5 times it | 27,986 synthesized, 25,320 placed | runs/02 | met |
-| Top cells (planned 15,000) | locked size 30,000; synthesis may hold 1.5 times it | 34,082 synthesized, 40,897 placed | runs/04 | within the bar, above the plan |
-| Shard placed setup slack at SS | at least -62 ps at placement | +17.3 ps | runs/02 | met |
-| Top placed setup slack at SS | at least -62 ps at placement | +4.0 ps (shard views with ideal clock: estimate) | runs/04 | met |
-| Shard routed setup slack at SS, extracted | 0 ps | -62.2 ps, 52 endpoints | runs/05 | open |
-| Shard routed hold at FF, extracted | 0 ps | +7.7 ps | runs/05 | met |
-| Shard slew | Liberty and SDC limits | 41 pins over by up to 18 ps | runs/05 | open |
-| Shard gate-level simulation | every run passes | 0 of 20 (assertion on a derived reset at the first edge) | runs/05 | open |
-| Sign-off (`signoff run`), both levels | SIGNOFF PASS | shard: partial run, 4 checks open; top: not run | runs/05 | open |
-| Idle standard-cell power | at most 15% of full load | not measured | - | open |
-| Quarter-load standard-cell power | at most 40% of full load | not measured | - | open |
-| Static IR drop at 1.25 times full load | at most 3% per rail | not measured | - | open |
-| SLVT share | at most 35% of cells | shard 0%, top 0.1% (placed) | runs/02, runs/04 | met at placement |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 06 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 06 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 07 (RTL of commit 1df59ac) | met |
+| Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
+| Shard cells (planned 25,000) | locked size 50,000; synthesis may hold 1.5 times it | 27,804 synthesized, 26,788 final | run 06 | met |
+| Top cells (planned 15,000) | locked size 30,000; synthesis may hold 1.5 times it | 42,106 placed, of which 14,949 buffers and inverters | run 07 | within the bar, above the plan |
+| Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 06 | met |
+| Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
+| Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
+| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ, not diagnosed | run 06 | open |
+| Top placed setup slack at SS | at least -62 ps at placement | +32.2 ps | run 07 | met |
+| Top setup slack after the clock tree, SS | 0 ps | -158.4 ps, 6 endpoints (estimated wires) | run 07 | open |
+| Top hold slack after the clock tree, FF | 0 ps | -109.8 ps, 1,675 endpoints, not repaired (estimated wires) | run 07 | open |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not run | run 07 | open |
+| Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
+| Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
+| Static IR drop at 1.25 times full load | at most 3% per rail | shard 0.26% VDD, 0.32% VSS (top not measured) | own check, shard only | open |
+| SLVT share | at most 35% of cells | shard 0.7% (final), top 0.3% (placed) | run 06, run 07 | met so far |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
-derate, so it is an estimate. The project's own checks that have run are
-the four-state reset simulation (`make four-state`), the floorplan and scan
-check of both placed levels (`make check-floorplan-shard`,
-`make check-floorplan-top`, `make check-floorplan-faults`) and the shard's
-scan-shift simulation (`make scan-shift-shard`); the flat timing, power
-ratio and IR scripts are not written yet.
+derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
+figures are estimates. The shard-level power ratios and drop come from the
+project's own scripts run with the shard's final netlist in all eight
+places and the top as RTL; the top's own cells are not in them.
 
 ## Tools
 
@@ -70,14 +76,18 @@ is the project's sign-off.
 | `make test` | reference-model tests, four-state reset simulation, and `signoff run --only lock,design,bench` on the top |
 | `make ci-function`, `make ci-flow` | the two halves of CI |
 | `make model` | both Murphi protocol models and their rule-removing variants (about 18 minutes) |
-| `make place-shard` | the shard from RTL through detailed placement |
-| `make place-top` | the top through placement, with the shard's views |
-| `make final-shard` | the shard through clock tree, routing and GDS |
-| `make signoff-shard` | the whole `signoff` run of the shard |
+| `make place-shard`, `make final-shard`, `make views-shard` | the shard through placement; through clock tree, routing and GDS; its views from the routed database |
+| `make place-top`, `make cts-top`, `make final-top`, `make views-top` | the same stages of the top, which reads the shard's views |
+| `make signoff-shard`, `make signoff-top` | the whole `signoff` run of one level |
+| `make signoff` | both levels from RTL to GDS, `signoff` on the shard and then the top, and the project's own checks, each run even when an earlier one fails |
+| `make handoff` | GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and both modes' SDC of both levels in `build/handoff` |
+| `make four-state`, `make scan-shift-shard`, `make scan-shift-top` | the four-state reset simulation, and the scan shift through every chain of each level's final netlist |
+| `make flat-timing`, `make design-share`, `make power-ratio`, `make ir-drop` | flat timing of both levels, the Vt share, utilization and clock tree of each level, the idle and quarter-load power ratios, and the static IR drop at 1.25 times full load; each has a `-fault` target that must see it fail on damaged inputs |
 | `bash .ci/run` | what CI runs |
 
 Build results go to `build/`, which is not committed. Stages rerun when
-the content of their inputs changes.
+the content of their inputs changes. Every flow stage runs on eight
+threads, since the placer and router give other results at another count.
 
 ## Documents
 
