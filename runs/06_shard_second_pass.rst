@@ -59,30 +59,18 @@ final netlist (make scan-shift-shard) passed through all four chains of
 Sign-off
 ========
 
-The run gave the following verdicts. The function checks ran on the
-testbench as it stood during the run, before the locks run was final; its
-final form catches 26 of 30 and 17 of 20 mutants of the shard's draw in a
-run of its own (lock, design, bench and mutants).
+The whole run was made twice on the same layout. The first ran the
+function checks on the testbench while the locks run was still being
+written, and failed only on the four rows of run 05 that signoff/pending
+still held (slack, electrical, gatesim and mutants passed on their items)
+and on rtl. The rows were removed, and the second run, on the final
+testbench of commit 2e1ac5b, ended SIGNOFF OPEN: 26 checks passed, rtl is
+open, and frozen, antenna, rebuilt, levels, goals, faults and record had
+nothing to judge. Its mutants check caught 26 of 30 in the shard's draw and
+17 of 20 in control logic.
 
-=============================================  ===========================
-Checks                                         Result
-=============================================  ===========================
-lock, placement, grid, size, structure,        pass
-design, parasitics, corners, lvs, macros,
-equiv, crossings, exceptions, clocks,
-constrained, sdc, routing, bench, coverage,
-power, drc, ir
-slack, electrical, gatesim, mutants            pass on their items; failed
-                                               only on the rows of run 05
-                                               left in signoff/pending,
-                                               which are now removed
-rtl                                            fail, see below
-frozen, rebuilt, antenna, levels, goals,       not applicable
-faults, record
-=============================================  ===========================
-
-The main figures, written to runs/signoff.csv by this run, are listed in
-the following table. Power and drop rest on the SRAMs' stated 1.2 mW each
+The main figures, written to runs/signoff.csv by the second run, are
+listed in the following table. Power and drop rest on the SRAMs' stated 1.2 mW each
 and their typical-only timing view, so they are estimates.
 
 ============================  ==================

@@ -1,0 +1,23 @@
+name,figure,value
+hubnerite_shard,bench_hit_latency_cycles,8
+hubnerite_shard,bench_idle_window_end_ns,4360
+hubnerite_shard,bench_idle_window_start_ns,610
+hubnerite_shard,bench_quarter_requests_per_cycle,0.6372
+hubnerite_shard,bench_quarter_window_end_ns,5851.2
+hubnerite_shard,bench_quarter_window_start_ns,851.2
+hubnerite_shard,bench_requests_per_cycle,4
+hubnerite_shard,bench_workload_requests_per_cycle,2.5505
+hubnerite_shard,bench_workload_window_end_ns,5851.2
+hubnerite_shard,bench_workload_window_start_ns,851.2
+hubnerite_shard,cell_area_um2,3793.91
+hubnerite_shard,core_area_um2,12211.3
+hubnerite_shard,die_area_um2,13185.3
+hubnerite_shard,excepted_endpoints,0
+hubnerite_shard,exceptions,4
+hubnerite_shard,hold_slack_ns,0.012967
+hubnerite_shard,period_ns,1.25
+hubnerite_shard,power_mw,22.2991
+hubnerite_shard,setup_slack_ns,0.014352
+hubnerite_shard,synth_cells,27804
+hubnerite_shard,timed_endpoints,14836
+hubnerite_shard,wire_length_um,178761
