@@ -739,11 +739,16 @@ from the netlist and is fixed at RTL freeze.
 With the placed shard's outline of 111.24 x 118.53 um and channels of
 10.8 um, the west arm is 2 x 111.24 + 10.8 = 233 um wide and
 3 x 118.53 + 2 x 10.8 = 377 um tall. The hub strip along the south edge
-holds a port tier of 14.58 um under the pins and a centre tier of
-43.74 um. The placement run gave a die of 492.48 x 441.72 um, a bounding
-box of 217,538 um2 and an L of 163,154 um2, with the crypto engine's
-quarter from (246.24, 220.86) to (492.48, 441.72) um. The south-east arm
-holds two shards side by side.
+holds a port tier of 10.8 um under the pins and a centre tier of 89.1 um.
+The centre tier is sized for 22% utilization, because the crossbars' buses
+meet there: sized for its cells alone (45%, 43.74 um), the tier left 21,207
+gcells of overflow in the top's global route (run 07). The die is
+492.48 x 487.08 um, a bounding box of 239,877 um2 and an L of 179,908 um2,
+with the crypto engine's quarter from (246.24, 243.54) to
+(492.48, 487.08) um. The shard columns start on multiples of 0.432 um, the
+least common multiple of the site width and the M5 pitch, so that the
+shards' M5 pins fall on the top's tracks. The south-east arm holds two
+shards side by side.
 
 The units are placed as the following table shows.
 

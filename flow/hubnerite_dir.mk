@@ -158,11 +158,15 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
 # Global route. Its repair would start on the unrepaired hold misses of
-# the tree stage, so it is left out in this pass.
+# the tree stage, so it is left out in this pass. After 20 rounds against
+# overflow a few dozen gcells stay one track over, in the hub and at the
+# shards' pin rows, and detailed route takes those on.
+TOP_GRT_ARGS          = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 top_grt_after        := cts
 top_grt_inputs        = $(FLOW_COMMON_DIR)/report_corners.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/timing_grt.txt
-top_grt_command       = $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1) && \
+top_grt_command       = $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
+                            GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)") && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,5_1_timing,REPORT_DB=5_1_grt.odb \
                             REPORT_NAME=timing_grt REPORT_PARASITICS=global_routing SDC_FILE=$(abspath $(TOP_SDC)))
 

@@ -2,18 +2,18 @@
 Run 07: Top through Scan and the Clock Tree
 ==============================================
 
-The top was built from synthesis through placement, scan stitching and
-the clock tree (make final-top, 8 threads), with the routed shard's views
-of run 06, on the RTL and flow of commit 1df59ac. Synthesis, floorplan
-and placement read the placed shard's views with an ideal clock; from the
-clock tree onwards the flow reads the routed shard's views, whose Liberty
-carries the shard's insertion delay (274 ps at SS, 163 ps at FF). Global
-route had run 11 of its 30 extra iterations against overflow when the
-session stopped, so detailed route, GDS and sign-off did not run.
+The top was built from synthesis through placement, scan stitching, the
+clock tree and global route (make final-top, 8 threads) with the routed
+shard's views of run 06. Synthesis, floorplan and placement read the
+placed shard's views with an ideal clock; from the clock tree onwards the
+flow reads the routed shard's views, whose Liberty carries the shard's
+insertion delay (274 ps at SS, 163 ps at FF). Three passes were made: one
+gate per shard (commit 7b62a2c), pin and slice gates (commit 1df59ac),
+and pin and slice gates with a taller hub (commit fdb146b).
 
-The stage times were: synthesis 71 s, scan mapping 17 s, floorplan 64 s,
-global placement 117 s, placement 466 s, stitching 261 s and clock tree
-191 s.
+The stage times of the last pass were: floorplan 70 s, global placement
+364 s and placement, stitching and clock tree about 19 minutes in all,
+with the shard's sign-off run beside it; global route took 26 minutes.
 
 First clock tree
 ================
@@ -50,8 +50,8 @@ width and the M5 pitch.
 Hold repair after that tree found 6,460 endpoints, and had placed 2,600
 buffers in 12 minutes at a tenth of the way. It is left out of this pass.
 
-Result
-======
+Pin and slice gates
+===================
 
 The report after the tree, on estimated wires, gave the following figures.
 
@@ -69,22 +69,51 @@ The report after the tree, on estimated wires, gave the following figures.
    fast     registers 7917       450.2     481.5     652.2     202.0
    fast     shard pins 8         301.2     318.9     335.0      33.8
 
-The summary line of the report gave the first path group's slack (+56.7
-ps) in place of the worst; the figure above is the worst path of its path
-file. The six setup misses end at the slice gates' enables. Their worst,
-for shard 4, reaches the gate through an OR5 that drives a long wire with
-a 460 ps slew, because global-route repair is off in this pass. The
-shards' pins are clocked 279 ps before the mean of the top's registers at
-SS, close to the shard's 274 ps, so the balance across the levels holds;
-the spread among the top's own registers (251 ps) is what gives the hold
-misses, most of them on scan inputs between neighbours on the chains,
-which were stitched by location alone.
+The summary line of the report gave the first path group's slack in place
+of the worst; the figures above are the worst paths of its path file. The
+six setup misses end at the slice gates' enables. Their worst, for shard
+4, reaches the gate through an OR5 that drives a long wire with a 460 ps
+slew, because global-route repair is off in this pass. The shards' pins
+are clocked 279 ps before the mean of the top's registers at SS, close to
+the shard's 274 ps, so the balance across the levels holds. The spread
+among the top's own registers (251 ps) gives the hold misses, most of them
+on scan inputs between neighbours on the chains, which were stitched by
+location alone.
 
-Placement gave +32.2 ps of setup slack at SS with the ideal-clock views,
-42,106 cells (14,949 buffers and inverters, 120 clock gates, 140 SLVT
-cells) and 52.7% utilization. The five top chains hold 1,978, 1,979,
-1,978, 1,979 and 88 flops, the last on reg_clk. The scan shift simulation
-passed through all 37 chains of a netlist written from the placed top,
+Global route of this database ran its 30 rounds against overflow and
+stopped with the error GRT-0116. Overflow stood at 21,207 gcells after ten
+rounds, most of it between x = 150 and 350 um and y = 0 and 100 um, in the
+hub, where the crossbars' buses meet and the centre tier had been sized
+for its cells alone (45% utilization, 43.74 um).
+
+Taller hub
+==========
+
+The centre tier was sized for 22% utilization instead, which makes it
+89.1 um tall and moves the shard rows up by 45 um. The die grew from
+492.48 x 441.72 um (217,538 um2) to 492.48 x 487.08 um (239,877 um2).
+
+::
+
+   Figure                       45% centre tier    22% centre tier
+   placed setup slack, SS       +32.2 ps           +66.5 ps
+   setup after the tree, SS     -158.4 ps          -81.3 ps
+   hold after the tree, SS      -109.0 ps          -106.0 ps
+   hold after the tree, FF      -109.8 ps          -85.6 ps
+   register arrival spread, SS  251.1 ps           121.2 ps
+   slew violations              19                 24
+   global-route overflow        21,207 after 10    15 after 25,
+                                rounds             14 after 30
+
+The 14 gcells left after 30 rounds are one track over, nine of them on M6.
+The global-route stage now allows that much and stops after 20 rounds, so
+that detailed route takes the last few on.
+
+Placement with the taller hub had 42,106 cells (14,949 buffers and
+inverters, 120 clock gates, 140 SLVT cells) at 52.7% utilization in the
+first pass. The five top chains hold 1,978, 1,979, 1,978, 1,979 and 88
+flops, the last on reg_clk. The scan shift simulation passed through all
+37 chains of a netlist written from the placed top of the second pass,
 with the shard's final netlist in each shard.
 
 Next
@@ -92,8 +121,6 @@ Next
 
 The spread of the register tree and the hold repair come first: the
 chains can be reordered by clock arrival within each strip, and the tree
-builder's latency balancing left delay chains of up to eight buffers. The first
-congestion report of global route shows overflow in the hub's request
-crossbar (near x 203 um, y 32 um) and on horizontal segments over the
-shards, where no horizontal layer is free: M7, the only layer over a
-shard, runs north to south.
+builder's latency balancing left delay chains of up to eight buffers. The
+slice gates' enables need the global-route repair, or a buffer on the wire
+from the hub, once hold no longer floods it.
