@@ -158,23 +158,24 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
 # Global route. Its repair would start on the unrepaired hold misses of
-# the tree stage, so it is left out in this pass. After 20 rounds against
-# overflow a few dozen gcells stay one track over, in the hub and at the
-# shards' pin rows, and detailed route takes those on.
-TOP_GRT_ARGS          = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the tree stage, so it is left out in this pass. After its 30 rounds
+# against overflow a few gcells stay one track over, in the hub and at the
+# shards' pin rows. The stock step then stops (GRT-0116) with complete
+# guides, which are kept when at most TOP_GRT_OVERFLOW gcells are over,
+# and detailed route takes those on.
+TOP_GRT_OVERFLOW      = 50
 top_grt_after        := cts
-top_grt_inputs        = $(FLOW_COMMON_DIR)/report_corners.tcl
-top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/timing_grt.txt
-top_grt_command       = $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
-                            GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)") && \
-                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,5_1_timing,REPORT_DB=5_1_grt.odb \
-                            REPORT_NAME=timing_grt REPORT_PARASITICS=global_routing SDC_FILE=$(abspath $(TOP_SDC)))
+top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
+top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
+top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
+                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1)
 
-# Detailed route and filler cells
+# Detailed route on those guides, and filler cells
 top_route_after      := grt
-top_route_inputs      =
+top_route_inputs      = $(TOP_FLOW_DIR)/detail_route.tcl
 top_route_outputs     = $(TOP_RESULTS)/5_route.odb
-top_route_command     = $(call top_final_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route) && \
+                        $(call top_final_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist and GDS with the shards merged, timed on
 # extracted parasitics
@@ -230,7 +231,6 @@ cts-top: scan-top views-shard
 route-top: cts-top
 	@$(call top_stage,grt)
 	@$(call top_stage,route)
-	@cat $(TOP_REPORTS)/timing_grt.txt
 
 final-top: route-top
 	@$(call top_stage,final)
