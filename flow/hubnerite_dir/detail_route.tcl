@@ -8,16 +8,36 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# A global route that stopped on overflow marks every guide congested, and
+# detailed route refuses those. They are written again unmarked, as
+# global_route -allow_congestion leaves them.
 set guided 0
+set remade 0
 foreach net [[ord::get_db_block] getNets] {
-  if { [llength [$net getGuides]] } {
+  set guides [$net getGuides]
+  if { [llength $guides] } {
     incr guided
+  }
+  foreach guide $guides {
+    if { ![$guide isCongested] } {
+      continue
+    }
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    set jumper [$guide isJumper]
+    set to_term [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $copy setIsJumper $jumper
+    $copy setIsConnectedToTerm $to_term
+    incr remade
   }
 }
 if { $guided == 0 } {
   error "detail_route: 5_1_grt.odb holds no global-route guides"
 }
-puts "detail_route: $guided nets with guides"
+puts "detail_route: $guided nets with guides, $remade guides unmarked"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 -drc_report_iter_step 5
