@@ -109,9 +109,10 @@ The 14 gcells left after 30 rounds are one track over, nine of them on M6.
 The global-route stage now allows that much and stops after 20 rounds, so
 that detailed route takes the last few on.
 
-Placement with the taller hub had 42,106 cells (14,949 buffers and
-inverters, 120 clock gates, 140 SLVT cells) at 52.7% utilization in the
-first pass. The five top chains hold 1,978, 1,979, 1,978, 1,979 and 88
+Placement had 42,106 cells (14,949 buffers and inverters, 140 SLVT cells)
+with the 45% centre tier, and 45,253 cells (18,096 buffers and inverters,
+279 SLVT cells, 7,468 um2 of cell area) with the taller hub, both with
+120 clock gates. The five top chains hold 1,978, 1,979, 1,978, 1,979 and 88
 flops, the last on reg_clk. The scan shift simulation passed through all
 37 chains of a netlist written from the placed top of the second pass,
 with the shard's final netlist in each shard.

@@ -16,12 +16,15 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 05   shard, first full pass          GDS         -62.2    -1,069    +7.7    0         0      n/r       9853d4c
 06   shard, registered reset         GDS         +14.4    0         +13.0   0         0      3,794     c2a6404
 07   top, one gate per shard         clock tree  -224.0   n/r       n/r     n/r       n/a    n/r       7b62a2c
-07   top, pin and slice gates        clock tree  -158.4   -338      -109.8  n/r       n/a    7,026     1df59ac
+07   top, pin and slice gates        clock tree  -158.4   -338      -109.8  21,207    n/a    7,026     1df59ac
+07   top, taller hub                 clock tree  -81.3    -85       -85.6   14        n/a    7,468     fdb146b
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
 protocol models) and has no row here. n/a: not applicable at that stage. n/r: not recorded. Overflow is from a
-global route of the placed database. The clock-tree rows of run 07 are on
-estimated wires, with hold not repaired, and the area is the placed one.
+global route of the placed database, and for run 07 from the global route
+of the clock-tree database (after 10 rounds, and after 30). The
+clock-tree rows of run 07 are on estimated wires, with hold not repaired,
+and the area is the placed one.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

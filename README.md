@@ -20,18 +20,18 @@ along the north edge, the logic below them, and the pins on the south edge.
 ## Status
 
 The design is not signed off, and RTL freeze has not been declared. The
-shard is routed, meets setup and hold at extracted parasitics, and passes
-every sign-off check but rtl, whose mismatch is not diagnosed (run 06).
-The top has been taken through placement, scan stitching and the clock
-tree with the routed shard's views (run 07); its global route had not
-converged when this session stopped, so the top has no routing, GDS or
-sign-off run yet, and the project's own top-level checks (flat timing,
-power ratios, IR drop, scan shift of the final netlist) have not run on it.
-The last RTL change (a pin gate and a slice gate for each shard, commit
-1df59ac) answers the first clock tree's enable miss and has been run
-through the bench, mutants, coverage and the four-state check, and through
-the top's flow up to the clock tree. Open items stand in
-`signoff/pending`. Each figure names the run or commit it comes from.
+shard is routed, meets setup and hold at extracted parasitics, and its
+whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open, its
+mismatch not yet diagnosed (run 06). The top has been taken through
+placement, scan stitching, the clock tree and global route with the routed
+shard's views (run 07); its detailed route was still running when this
+record was written, so the top has no GDS or sign-off run yet, and the
+project's own top-level checks (flat timing, power ratios, IR drop, scan
+shift of the final netlist) have not run on it. The last RTL change (a pin
+gate and a slice gate for each shard, commit 1df59ac) has been through the
+bench, mutants, coverage and the four-state check, and through the top's
+flow up to global route. Open items stand in `signoff/pending`. Each
+figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -40,20 +40,22 @@ the top's flow up to the clock tree. Open items stand in
 | Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 07 (RTL of commit 1df59ac) | met |
 | Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
 | Shard cells (planned 25,000) | locked size 50,000; synthesis may hold 1.5 times it | 27,804 synthesized, 26,788 final | run 06 | met |
-| Top cells (planned 15,000) | locked size 30,000; synthesis may hold 1.5 times it | 42,106 placed, of which 14,949 buffers and inverters | run 07 | within the bar, above the plan |
+| Top cells (planned 15,000) | locked size 30,000; synthesis may hold 1.5 times it | 45,253 placed, of which 18,096 buffers and inverters | run 07 | within the bar, above the plan |
 | Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 06 | met |
 | Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
 | Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ, not diagnosed | run 06 | open |
-| Top placed setup slack at SS | at least -62 ps at placement | +32.2 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | -158.4 ps, 6 endpoints (estimated wires) | run 07 | open |
-| Top hold slack after the clock tree, FF | 0 ps | -109.8 ps, 1,675 endpoints, not repaired (estimated wires) | run 07 | open |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not run | run 07 | open |
+| Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
+| Top setup slack after the clock tree, SS | 0 ps | -81.3 ps, 2 endpoints (estimated wires) | run 07 | open |
+| Top hold slack after the clock tree, FF | 0 ps | -85.6 ps, 1,582 endpoints, not repaired (estimated wires) | run 07 | open |
+| Top global route | no overflow | 14 gcells one track over after 30 rounds, left to detailed route | run 07 | open |
+| Top detailed route, GDS, sign-off | SIGNOFF PASS | not finished | run 07 | open |
+| Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
 | Static IR drop at 1.25 times full load | at most 3% per rail | shard 0.26% VDD, 0.32% VSS (top not measured) | own check, shard only | open |
-| SLVT share | at most 35% of cells | shard 0.7% (final), top 0.3% (placed) | run 06, run 07 | met so far |
+| SLVT share | at most 35% of cells | shard 0.7% (final), top 0.6% (placed) | run 06, run 07 | met so far |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
