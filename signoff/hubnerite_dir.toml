@@ -66,3 +66,53 @@ reason = "scan flops replace every flop after synthesis, and the chains are stit
 committed = "signoff/hubnerite_dir.power.toml"
 built     = "build/hubnerite_dir/floorplan/power_sources.toml"
 
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+# The last flop of the reg_clk chain drives scan_out[36], which the SDC
+# times against core_clk. The path carries data only in shift mode.
+[[crossing]]
+scheme = "other"
+from   = ["u_register_port.request_wdata"]
+to     = ["scan_out"]
+reason = "scan chain 36 ends on scan_out[36]; the path carries data only in shift mode, where the tester runs both clocks at 100 MHz"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.request", "u_register_sync.acknowledge"]
+reason = "four-phase handshake of register_sync: the request crosses to core_clk and the acknowledge back to reg_clk, each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.request_write", "u_register_port.request_addr", "u_register_port.request_wdata"]
+to     = ["u_register_sync.access_write", "u_register_sync.access_addr", "u_register_sync.access_wdata"]
+reason = "held in the port registers while the request is up; the core side loads them on start, which follows from the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_registers.access_rdata"]
+to     = ["u_register_port.csr_rdata"]
+reason = "held from the access's completion until the acknowledge falls; the port loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_reset_control.u_core_sync.data_out", "u_reset_control.u_core_sync.first_stage"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through its sync_cell reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reset_control.u_register_sync.data_out", "u_reset_control.u_register_sync.first_stage"]
+modes  = ["func"]
+reason = "the register port reset is asserted asynchronously and released through its sync_cell reset synchronizer"
+
+# The shard's clock pin is on its pin gate and the response buffer's
+# entries on the slice gate's second-level gates, both gated from core_clk.
+# The search does not follow the clock through the shard's view.
+[[crossing]]
+scheme = "other"
+from   = ["u_shard*.rsp_data"]
+to     = ["u_response_crossbar.g_shard[*].u_buffer.g_entry[*].stored_data"]
+reason = "one clock: the shard's core_clk pin and the response buffer are both gated from core_clk, and the top's tree balances the shard's insertion delay, so the path is timed as synchronous at every corner"
