@@ -3,7 +3,8 @@ Run 07: Top through Scan and the Clock Tree
 ==============================================
 
 The top was built from synthesis through placement, scan stitching, the
-clock tree and global route (make final-top, 8 threads) with the routed
+clock tree, global route and a first pass of detailed route (make
+final-top, 8 threads) with the routed
 shard's views of run 06. Synthesis, floorplan and placement read the
 placed shard's views with an ideal clock; from the clock tree onwards the
 flow reads the routed shard's views, whose Liberty carries the shard's
@@ -106,8 +107,31 @@ The centre tier was sized for 22% utilization instead, which makes it
                                 rounds             14 after 30
 
 The 14 gcells left after 30 rounds are one track over, nine of them on M6.
-The global-route stage now allows that much and stops after 20 rounds, so
-that detailed route takes the last few on.
+The stock step then stops (GRT-0116), and its incremental pass repeats that
+check even with -allow_congestion, so the flow keeps the step's database
+when overflow is its only error and routes the guides with its own
+detailed-route script.
+
+Detailed route did not converge. Its first pass took 34 minutes and left
+31,977 violations, most of them on M2, and its first repair pass had
+reached 31,404 violations at a tenth of the die when it was stopped.
+
+::
+
+   Viol/Layer        M2     V2     M3     V3     M4     V4     M5    M6    M7
+   EOL             2259      0    406      0    214      0     39    10     1
+   Metal spacing    870      0    878      0   1039      0    198    65     7
+   Short           3244    141    975     20    986     48    189    68     3
+   eolKeepOut     10602      0   1392      0   1012      0    156    11     3
+   CutSpcTbl          0      0      0    393      0    383      0     0     0
+
+   Wire length: M2 347,107 um, M3 356,445 um, M4 343,570 um,
+                M5 149,368 um, M6 139,203 um, M7 24,824 um
+
+M7, the only layer over the shards, carries 2% of the wire. The hub's
+buses to the west arm run along the hub strip on M2 to M4 instead, where
+the router's global estimate had room that the detailed rules do not
+give.
 
 Placement had 42,106 cells (14,949 buffers and inverters, 140 SLVT cells)
 with the 45% centre tier, and 45,253 cells (18,096 buffers and inverters,
@@ -120,7 +144,11 @@ with the shard's final netlist in each shard.
 Next
 ====
 
-The spread of the register tree and the hold repair come first: the
+Routing comes first. The hub's buses to the shards should leave the hub
+strip on M7 as soon as they can, by a layer range or guides for the nets
+that cross the shards, and the global route should be judged with tighter
+adjustments on M2 to M4, so that its estimate matches detailed route. The
+spread of the register tree and the hold repair follow: the
 chains can be reordered by clock arrival within each strip, and the tree
 builder's latency balancing left delay chains of up to eight buffers. The
 slice gates' enables need the global-route repair, or a buffer on the wire

@@ -24,10 +24,11 @@ shard is routed, meets setup and hold at extracted parasitics, and its
 whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open, its
 mismatch not yet diagnosed (run 06). The top has been taken through
 placement, scan stitching, the clock tree and global route with the routed
-shard's views (run 07); its detailed route was still running when this
-record was written, so the top has no GDS or sign-off run yet, and the
-project's own top-level checks (flat timing, power ratios, IR drop, scan
-shift of the final netlist) have not run on it. The last RTL change (a pin
+shard's views (run 07); its detailed route did not converge (31,977
+violations after the first pass, most of them on M2 in the hub) and was
+stopped, so the top has no GDS or sign-off run yet, and the project's own
+top-level checks (flat timing, power ratios, IR drop, scan shift of the
+final netlist) have not run on it. The last RTL change (a pin
 gate and a slice gate for each shard, commit 1df59ac) has been through the
 bench, mutants, coverage and the four-state check, and through the top's
 flow up to global route. Open items stand in `signoff/pending`. Each
@@ -50,7 +51,7 @@ figure names the run or commit it comes from.
 | Top setup slack after the clock tree, SS | 0 ps | -81.3 ps, 2 endpoints (estimated wires) | run 07 | open |
 | Top hold slack after the clock tree, FF | 0 ps | -85.6 ps, 1,582 endpoints, not repaired (estimated wires) | run 07 | open |
 | Top global route | no overflow | 14 gcells one track over after 30 rounds, left to detailed route | run 07 | open |
-| Top detailed route, GDS, sign-off | SIGNOFF PASS | not finished | run 07 | open |
+| Top detailed route, GDS, sign-off | SIGNOFF PASS | detailed route stopped at 31,404 violations in its second pass | run 07 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
