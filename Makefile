@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
-.PHONY: all test bench model-test four-state ci-function ci-flow clean signoff signoff-top handoff
+.PHONY: all test bench model-test four-state ci-function ci-flow clean signoff handoff
 
 all: place-shard place-top
 
@@ -57,9 +57,6 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
-
-signoff-top: views-top
-	$(SIGNOFF) run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -26,7 +26,7 @@ SHARD_VIEW_FILES = $(addprefix $(SHARD_VIEWS)/hubnerite_shard,.lef _slow.lib _fa
 
 TOP_SETTINGS := NUM_CORES SHARD_VIEWS
 
-.PHONY: shard-views-top synth-top floorplan-top place-top scan-top cts-top route-top final-top views-top early-top check-floorplan-top check-floorplan-shard \
+.PHONY: shard-views-top synth-top floorplan-top place-top scan-top cts-top route-top final-top views-top signoff-top early-top check-floorplan-top check-floorplan-shard \
         check-floorplan-faults
 
 # ---------------------------------------------------------------------------
@@ -180,8 +180,8 @@ top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_
 # Final database, netlist and GDS with the shards merged, timed on
 # extracted parasitics
 top_final_after      := route
-top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_FLOW_DIR)/picture.tcl \
-                        build/hubnerite_shard/results/asap7/hubnerite_shard/base/6_final.gds
+top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(FLOW_COMMON_DIR)/save_picture.tcl \
+                        $(SHARD_RESULTS)/6_final.gds
 top_final_outputs     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
                         $(TOP_RESULTS)/6_final.spef $(TOP_REPORTS)/timing_final.txt
 top_final_command     = $(call top_final_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
@@ -238,6 +238,9 @@ final-top: route-top
 
 views-top: final-top
 	@$(call top_stage,views_final)
+
+signoff-top: views-top
+	$(SIGNOFF) run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 early-top:
 	signoff run signoff/hubnerite_dir.toml --early \

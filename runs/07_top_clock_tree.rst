@@ -110,7 +110,11 @@ The 14 gcells left after 30 rounds are one track over, nine of them on M6.
 The stock step then stops (GRT-0116), and its incremental pass repeats that
 check even with -allow_congestion, so the flow keeps the step's database
 when overflow is its only error and routes the guides with its own
-detailed-route script.
+detailed-route script. In this run the kept database was copied by hand
+from the pass without -allow_congestion and the stage adopted it; the
+wrapper itself was then run on that pass's log, where it kept the route
+at a bound of 50 gcells and refused it at a bound of 10, and refused the
+log of a run that stopped on DRT-0352.
 
 Detailed route did not converge. Its first pass took 34 minutes and left
 31,977 violations, most of them on M2, and its first repair pass had
@@ -132,6 +136,10 @@ M7, the only layer over the shards, carries 2% of the wire. The hub's
 buses to the west arm run along the hub strip on M2 to M4 instead, where
 the router's global estimate had room that the detailed rules do not
 give.
+
+The placed top with the taller hub, as a density map (runs/pictures/
+top_placed_tall_hub.png): the shards in red, the hub's centre tier at the
+south edge, and the crypto engine's quarter empty at the north-east.
 
 Placement had 42,106 cells (14,949 buffers and inverters, 140 SLVT cells)
 with the 45% centre tier, and 45,253 cells (18,096 buffers and inverters,
