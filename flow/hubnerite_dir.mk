@@ -150,9 +150,9 @@ SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _
 
 # Clock tree, then setup and hold repair on it
 top_cts_after        := stitch
-top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_SDC) \
+top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
                         $(SHARD_FINAL_VIEW_FILES) $(FLOW_COMMON_DIR)/report_corners.tcl
-top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt
+top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt $(TOP_REPORTS)/scan_chains_cts.txt
 top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
@@ -165,10 +165,11 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
 # and detailed route takes those on.
 TOP_GRT_OVERFLOW      = 50
 top_grt_after        := cts
-top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
+top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/grt_layers.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
-                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1)
+                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
+                            PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR)/grt_layers.tcl))
 
 # Detailed route on those guides, and filler cells
 top_route_after      := grt
