@@ -157,19 +157,21 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
-# Global route. Its repair would start on the unrepaired hold misses of
-# the tree stage, so it is left out in this pass. After its 30 rounds
-# against overflow a few gcells stay one track over, in the hub and at the
-# shards' pin rows. The stock step then stops (GRT-0116) with complete
-# guides, which are kept when at most TOP_GRT_OVERFLOW gcells are over,
-# and detailed route takes those on.
-TOP_GRT_OVERFLOW      = 50
+# Global route, without its repair, which the routed database's ECO
+# stage does on extracted wires. Its rounds against overflow end with a
+# few hundred gcells one track over in the hub and at the shards' pin rows
+# whatever the layer adjustments, and each round takes minutes, so 20
+# rounds are run with congestion allowed. The stock step's incremental
+# pass then stops (GRT-0116) with complete guides, which are kept when at
+# most TOP_GRT_OVERFLOW gcells are over, and detailed route takes those on.
+TOP_GRT_OVERFLOW      = 400
+TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 top_grt_after        := cts
-top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/grt_layers.tcl
+top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
                             $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
-                            PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOP_FLOW_DIR)/grt_layers.tcl))
+                            GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGUMENTS)")
 
 # Detailed route on those guides, and filler cells
 top_route_after      := grt
@@ -178,9 +180,16 @@ top_route_outputs     = $(TOP_RESULTS)/5_route.odb
 top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route) && \
                         $(call top_final_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Repair of what extracted timing still misses, on the routed database
+top_eco_after        := route
+top_eco_inputs        = $(FLOW_COMMON_DIR)/eco_repair.tcl $(TOP_SDC)
+top_eco_outputs       = $(TOP_RESULTS)/5_route.odb
+top_eco_command       = $(call top_final_run,$(FLOW_COMMON_DIR)/eco_repair.tcl,5_4_eco,ECO_INPUT=5_2_route.odb \
+                            ECO_SDC=$(abspath $(TOP_SDC)))
+
 # Final database, netlist and GDS with the shards merged, timed on
 # extracted parasitics
-top_final_after      := route
+top_final_after      := eco
 top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(FLOW_COMMON_DIR)/save_picture.tcl \
                         $(SHARD_RESULTS)/6_final.gds
 top_final_outputs     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
@@ -234,6 +243,7 @@ route-top: cts-top
 	@$(call top_stage,route)
 
 final-top: route-top
+	@$(call top_stage,eco)
 	@$(call top_stage,final)
 	@cat $(TOP_REPORTS)/timing_final.txt
 
