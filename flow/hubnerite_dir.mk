@@ -157,13 +157,13 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
-# Global route, without its repair, which the routed database's ECO
-# stage does on extracted wires. Its rounds against overflow end with a
-# few hundred gcells one track over in the hub and at the shards' pin rows
-# whatever the layer adjustments, and each round takes minutes, so 20
-# rounds are run with congestion allowed. The stock step's incremental
-# pass then stops (GRT-0116) with complete guides, which are kept when at
-# most TOP_GRT_OVERFLOW gcells are over, and detailed route takes those on.
+# Global route, without its repair, since hold is repaired in the tree
+# stage and setup has over 100 ps to spare there. Derating M2 and M3 over
+# the hub left a few hundred gcells over after 25 rounds of minutes each,
+# so the platform's adjustments stand, with 20 rounds and congestion
+# allowed. Should the stock step stop on overflow alone (GRT-0116), its
+# guides are complete, and they are kept when at most TOP_GRT_OVERFLOW
+# gcells are over.
 TOP_GRT_OVERFLOW      = 400
 TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 top_grt_after        := cts
@@ -180,16 +180,9 @@ top_route_outputs     = $(TOP_RESULTS)/5_route.odb
 top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route) && \
                         $(call top_final_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair of what extracted timing still misses, on the routed database
-top_eco_after        := route
-top_eco_inputs        = $(FLOW_COMMON_DIR)/eco_repair.tcl $(TOP_SDC)
-top_eco_outputs       = $(TOP_RESULTS)/5_route.odb
-top_eco_command       = $(call top_final_run,$(FLOW_COMMON_DIR)/eco_repair.tcl,5_4_eco,ECO_INPUT=5_2_route.odb \
-                            ECO_SDC=$(abspath $(TOP_SDC)))
-
 # Final database, netlist and GDS with the shards merged, timed on
 # extracted parasitics
-top_final_after      := eco
+top_final_after      := route
 top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(FLOW_COMMON_DIR)/save_picture.tcl \
                         $(SHARD_RESULTS)/6_final.gds
 top_final_outputs     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
@@ -243,7 +236,6 @@ route-top: cts-top
 	@$(call top_stage,route)
 
 final-top: route-top
-	@$(call top_stage,eco)
 	@$(call top_stage,final)
 	@cat $(TOP_REPORTS)/timing_final.txt
 
