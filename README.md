@@ -21,18 +21,22 @@ along the north edge, the logic below them, and the pins on the south edge.
 
 The design is not signed off, and RTL freeze has not been declared. The
 shard is routed, meets setup and hold at extracted parasitics, and its
-whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open, its
-mismatch not yet diagnosed (run 06). The top has been taken through
-placement, scan stitching, the clock tree and global route with the routed
-shard's views (run 07); its detailed route did not converge (31,977
-violations after the first pass, most of them on M2 in the hub) and was
-stopped, so the top has no GDS or sign-off run yet, and the project's own
-top-level checks (flat timing, power ratios, IR drop, scan shift of the
-final netlist) have not run on it. The last RTL change (a pin
-gate and a slice gate for each shard, commit 1df59ac) has been through the
-bench, mutants, coverage and the four-state check, and through the top's
-flow up to global route. Open items stand in `signoff/pending`. Each
-figure names the run or commit it comes from.
+whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
+(run 06). The cause of that mismatch is known: synthesis maps the
+transaction table's and wait queues' arrays as memories of eight entries a
+word, so their flops carry other names than the RTL's registers (run 08);
+the flow change that maps them entry by entry is not made yet, since it
+rebuilds both levels. The top now meets setup and hold after its clock
+tree on estimated wires, with the scan chains reordered by clock leaf and
+hold repaired, and its global route has no overflow (run 08). Its detailed
+route converges slowly (30,293 violations after the first pass, 7,232
+after the second); until it ends, the top has no GDS, no sign-off run and
+none of the project's own top-level checks (flat timing, power ratios, IR
+drop, scan shift of the final netlist). The last RTL change (a pin gate and
+a slice gate for each shard, commit 1df59ac) has been through the bench,
+mutants, coverage and the four-state check, and through the top's flow to
+detailed route. Open items stand in `signoff/pending`. Each figure names
+the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -46,12 +50,12 @@ figure names the run or commit it comes from.
 | Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
-| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ, not diagnosed | run 06 | open |
+| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | -81.3 ps, 2 endpoints (estimated wires) | run 07 | open |
-| Top hold slack after the clock tree, FF | 0 ps | -85.6 ps, 1,582 endpoints, not repaired (estimated wires) | run 07 | open |
-| Top global route | no overflow | 14 gcells one track over after 30 rounds, left to detailed route | run 07 | open |
-| Top detailed route, GDS, sign-off | SIGNOFF PASS | detailed route stopped at 31,404 violations in its second pass | run 07 | open |
+| Top setup slack after the clock tree, SS | 0 ps | +118.1 ps (estimated wires) | run 08 | met so far |
+| Top hold slack after the clock tree, FF | 0 ps | +14.4 ps at FF, +24.1 ps at SS, 1,524 HB cells (estimated wires) | run 08 | met so far |
+| Top global route | no overflow | none, after 20 rounds in 740 s | run 08 | met |
+| Top detailed route, GDS, sign-off | SIGNOFF PASS | 7,232 violations after the second pass, still running at landing | run 08 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
