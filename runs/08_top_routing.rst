@@ -59,6 +59,10 @@ left 288 input-port misses at SS that the stage's own report then showed.
 The spread grew by the delay cells on shard 4's slice gate, whose
 registers are not on port paths.
 
+The scan shift script (scripts/scan_shift.py) was run on a netlist written
+from the tree stage's database, with the shard's final netlist in each
+shard: all 37 chains shifted, 44,770 bits compared and none wrong.
+
 Global route
 ============
 
@@ -107,5 +111,79 @@ and brought them to 7,232.
 
    Wire length after pass 0: 1,312,200 um
 
-Run 07 was stopped a tenth of the way through its second pass; this one
-shows the router converging, though slowly.
+Run 07 was stopped a tenth of the way through its second pass. This
+time the router was left to run, and it converged in eight passes and
+2 hours 9 minutes.
+
+::
+
+   Pass   Violations   Minutes
+   0          30,293      36.2
+   1           7,232      48.1
+   2           5,746      27.3
+   3             240      13.5
+   4              14       2.3
+   5 to 7      11, 11, 0   2.0
+
+   Wire length: M2 320,233 um, M3 345,457 um, M4 337,342 um,
+                M5 142,366 um, M6 143,210 um, M7 24,332 um
+
+M7, the only layer over the shards, still carries 2% of the wire.
+
+Final stage
+===========
+
+The final stage (fill, the stock report, the GDS with the shards' GDS
+merged, and the project's timing report on extracted wires) took 564 s.
+It is the first top GDS. On extracted wires the top misses setup at SS and
+hold at FF, and has slew violations that the estimated wires of the tree
+stage did not show.
+
+::
+
+   Corner   Check      WNS ps       TNS ps    Failing
+   slow     max        -232.0     -3205.8         95
+   slow     min         +11.5          0.0          0
+   fast     max        +464.3          0.0          0
+   fast     min          -6.1         -8.1          2
+
+   Corner   Clock pins          Min ps   Mean ps    Max ps Spread ps
+   slow     registers 7917       628.0     704.9     855.9     227.9
+   fast     registers 7917       412.2     457.0     546.8     134.6
+
+   Slew violations 684, capacitance violations 1
+
+The summary line of the report gives the first path group's slack; the
+worst setup path is in its path file. The worst four end at clock-gate
+enables (the slice gates of shards 7 and 5 and the pin gates of shards 7
+and 3), all from the force_clocks register, whose wire across the hub now
+takes 252 ps in one segment on extracted wires. The next ends at an
+ingress credit counter, and the two hold misses start at the reset root
+and at an ingress queue entry.
+
+::
+
+   Start                                   End                                          Slack ps
+   u_control_registers/force_clocks        u_clock_control.g_shard[7].u_gate.gate        -232.0
+   u_control_registers/force_clocks        u_clock_control.g_shard[5].u_gate.gate        -202.1
+   u_control_registers/force_clocks        u_clock_control.g_shard[7].u_pin_gate.gate    -182.2
+   u_control_registers/force_clocks        u_clock_control.g_shard[3].u_pin_gate.gate    -127.3
+   g_pipeline[4]...u_queue/head_target[1]  g_pipeline[6].u_ingress.credits_owed[1]      -112.3
+
+The routed top, as the final stage's routing picture
+(runs/pictures/top_routed.png, from the stock report's image, reduced
+to 12 colours): the hub's buses climb the channels between the shard
+columns and cross the channels between the rows, and M7 over the shards
+carries little.
+
+Next
+====
+
+Repair on global-route parasitics, which this run left out (global
+route's own repair, or a repair stage between global and detailed route),
+should see the long wires that placement estimates missed; an ECO on the
+routed database failed in trial (RSZ-0074 in setup repair, and a detailed
+route of 300,000 violations after a hold repair on the routed shard). The
+force_clocks register drives every clock gate's enable and wants a copy
+per shard column. Then sign-off of the top and the project's own checks on
+its final netlist.

@@ -19,6 +19,7 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 07   top, pin and slice gates        clock tree  -158.4   -338      -109.8  21,207    n/a    7,026     1df59ac
 07   top, taller hub                 clock tree  -81.3    -85       -85.6   14        n/a    7,468     fdb146b
 08   top, hold repaired              clock tree  +118.1   0         +14.4   0         n/a    8,037     21c40a1
+08   top, routed                     GDS         -232.0   -3,206    -6.1    0         0      n/r       cb31130
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -28,6 +29,7 @@ of the clock-tree database (after 10 rounds, and after 30). The
 clock-tree rows of run 07 are on estimated wires, with hold not repaired,
 and the area is the placed one. The row of run 08 is on estimated wires
 after hold repair, and its overflow is from global route with the
-platform's adjustments (global route commit 9200d3a).
+platform's adjustments (global route commit 9200d3a). Its GDS row is on
+extracted wires, and DRC is the router's count.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -17,6 +17,12 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 The routed shard (run 06), as a placement picture: the eight 256x32 SRAMs
 along the north edge, the logic below them, and the pins on the south edge.
 
+![Routed top](runs/pictures/top_routed.png)
+
+The routed top (run 08): the eight shards in an L, the hub along the south
+edge, the pipeline ports on the south and west edges, and the crypto
+quarter empty at the north-east.
+
 ## Status
 
 The design is not signed off, and RTL freeze has not been declared. The
@@ -26,13 +32,17 @@ whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
 transaction table's and wait queues' arrays as memories of eight entries a
 word, so their flops carry other names than the RTL's registers (run 08);
 the flow change that maps them entry by entry is not made yet, since it
-rebuilds both levels. The top now meets setup and hold after its clock
-tree on estimated wires, with the scan chains reordered by clock leaf and
-hold repaired, and its global route has no overflow (run 08). Its detailed
-route converges slowly (30,293 violations after the first pass, 7,232
-after the second); until it ends, the top has no GDS, no sign-off run and
-none of the project's own top-level checks (flat timing, power ratios, IR
-drop, scan shift of the final netlist). The last RTL change (a pin gate and
+rebuilds both levels. The top now
+meets setup and hold after its clock tree on estimated wires, with the
+scan chains reordered by clock leaf and hold repaired, its global route
+has no overflow, and its detailed route converged to no violation in
+eight passes (run 08). The first top GDS was written. On extracted wires
+the top misses setup at SS on 95 endpoints (worst -232.0 ps, clock-gate
+enables from the force_clocks register) and hold at FF on 2 (worst
+-6.1 ps), with 684 slew violations, because no repair has run on routed
+wire estimates yet. The top has no sign-off run at this commit, and the
+project's own top-level checks (flat timing, power ratios, IR drop, scan
+shift of the final netlist) have not run on it. The last RTL change (a pin gate and
 a slice gate for each shard, commit 1df59ac) has been through the bench,
 mutants, coverage and the four-state check, and through the top's flow to
 detailed route. Open items stand in `signoff/pending`. Each figure names
@@ -52,10 +62,14 @@ the run or commit it comes from.
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
 | Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | +118.1 ps (estimated wires) | run 08 | met so far |
-| Top hold slack after the clock tree, FF | 0 ps | +14.4 ps at FF, +24.1 ps at SS, 1,524 HB cells (estimated wires) | run 08 | met so far |
+| Top setup slack after the clock tree, SS | 0 ps | +118.1 ps (estimated wires) | run 08 | met at that stage |
+| Top hold slack after the clock tree, FF | 0 ps | +14.4 ps at FF, +24.1 ps at SS, 1,524 HB cells (estimated wires) | run 08 | met at that stage |
 | Top global route | no overflow | none, after 20 rounds in 740 s | run 08 | met |
-| Top detailed route, GDS, sign-off | SIGNOFF PASS | 7,232 violations after the second pass, still running at landing | run 08 | open |
+| Top detailed route | no violation | none after eight passes, 2 h 9 min | run 08 | met |
+| Top setup slack at SS, extracted | 0 ps | -232.0 ps, 95 endpoints | run 08 | open |
+| Top hold slack at FF, extracted | 0 ps | -6.1 ps, 2 endpoints | run 08 | open |
+| Top slew and capacitance | Liberty and SDC limits | 684 slew and 1 capacitance violations | run 08 | open |
+| Top sign-off | SIGNOFF PASS | not run | run 08 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
