@@ -193,14 +193,19 @@ top_final_command     = $(call top_final_orfs,do-6_1_fill do-6_1_fill.sdc do-6_f
                         $(call top_final_run,$(FLOW_COMMON_DIR)/save_picture.tcl,6_3_picture,REPORT_DB=6_final.odb \
                             REPORT_NAME=hubnerite_dir_routed QT_QPA_PLATFORM=offscreen)
 
-# Hand-off views of the routed top, one corner a session
+# Hand-off views of the routed top, one corner a session. The top's
+# configuration lists no typical Liberty, so the typical view names the
+# kit's TT files of its two Vt flavours and the shard's typical view.
 TOP_VIEWS_FINAL       = $(TOP_WORK)/views
+TOP_TYP_LIBS          = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                        $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
+                        $(abspath $(SHARD_VIEWS_FINAL))/hubnerite_shard_typ.lib
 top_views_final_after   := final
 top_views_final_inputs   = $(TOP_SDC) $(FLOW_COMMON_DIR)/abstract.tcl
 top_views_final_outputs  = $(TOP_VIEWS_FINAL)/hubnerite_dir.lef \
                            $(foreach corner,slow typ fast,$(TOP_VIEWS_FINAL)/hubnerite_dir_$(corner).lib)
 top_views_final_command  = $(foreach corner,slow typ fast,$(call top_final_run,$(FLOW_COMMON_DIR)/abstract.tcl,7_views_$(corner),\
-                           CORNERS=$(corner) ABSTRACT_DB=6_final.odb ABSTRACT_SPEF=6_final.spef \
+                           CORNERS=$(corner) ABSTRACT_DB=6_final.odb ABSTRACT_SPEF=6_final.spef TYP_LIB_FILES="$(TOP_TYP_LIBS)" \
                            ABSTRACT_DIR=$(abspath $(TOP_VIEWS_FINAL)) SDC_FILE=$(abspath $(TOP_SDC))) && ) true
 
 # ---------------------------------------------------------------------------
