@@ -26,6 +26,37 @@ endmodule
 `POWER_SCAN_FLOP(SDFHx4_ASAP7_75t_SL)
 
 // ---------------------------------------------------------------------------
+// Synchronizer stages
+// ---------------------------------------------------------------------------
+`define POWER_FLOP(NAME) \
+module NAME (output reg QN, input D, input CLK); \
+    always @(posedge CLK) \
+        QN <= ~D; \
+endmodule
+
+`POWER_FLOP(DFFHQNx1_ASAP7_75t_L)
+`POWER_FLOP(DFFHQNx2_ASAP7_75t_L)
+`POWER_FLOP(DFFHQNx3_ASAP7_75t_L)
+`POWER_FLOP(DFFHQNx1_ASAP7_75t_SL)
+`POWER_FLOP(DFFHQNx2_ASAP7_75t_SL)
+`POWER_FLOP(DFFHQNx3_ASAP7_75t_SL)
+
+// RESETN low sets QN, as in the kit's model
+`define POWER_CLEAR_FLOP(NAME) \
+module NAME (output reg QN, input D, input RESETN, input SETN, input CLK); \
+    always @(posedge CLK or negedge RESETN or negedge SETN) \
+        if (!RESETN) \
+            QN <= 1'b1; \
+        else if (!SETN) \
+            QN <= 1'b0; \
+        else \
+            QN <= ~D; \
+endmodule
+
+`POWER_CLEAR_FLOP(DFFASRHQNx1_ASAP7_75t_L)
+`POWER_CLEAR_FLOP(DFFASRHQNx1_ASAP7_75t_SL)
+
+// ---------------------------------------------------------------------------
 // Clock gates
 // ---------------------------------------------------------------------------
 // ICGx2_ASAP7_75t_L comes from the bench's own model. The other sizes
