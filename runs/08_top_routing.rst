@@ -176,14 +176,74 @@ to 12 colours): the hub's buses climb the channels between the shard
 columns and cross the channels between the rows, and M7 over the shards
 carries little.
 
+Views and sign-off
+==================
+
+The routed top's LEF and its slow, typical and fast Liberty were written
+one corner a session (make views-top), and the first whole sign-off run of
+the top followed (make signoff-top, 8 jobs). The scan shift script passed
+on the top's final netlist, with the shard's final netlist in each shard
+(37 chains, 44,770 bits, none wrong), and the design-share script passed
+on both levels.
+
+::
+
+   Check        Result   Figure
+   lock         pass
+   rebuilt      pass     bump sources equal the floorplan's
+   structure    pass
+   placement    pass
+   design       pass
+   grid         pass
+   equiv        pass
+   parasitics   pass
+   corners      pass
+   coverage     pass
+   bench        pass
+   lvs          pass
+   power        pass     each shard counted with its own run's 22.3 mW
+   constrained  pass
+   exceptions   pass
+   sdc          pass
+   rtl          pass     final netlist matches the RTL, scan_en = 0
+   routing      pass
+   size         fail     30,040 own cells against 30,000
+   crossings    fail     reg_clk chain now ends on request_addr[7]
+   macros       fail     shard LEF: SLVTN and SLVTP obstructions differ
+   electrical   fail     684 slew pins at SS (worst 1.165 ns), 1 capacitance
+   slack        fail     setup -232.0 ps at SS (95 endpoints), hold -6.1 ps
+                         at FF (2); shift mode: hold -657.7 ps at SS on 50
+                         reg_clk to core_clk paths, removal -94.1 ps on the
+                         core reset synchronizer, output hold -389.0 ps at
+                         scan_out[36]
+   clocks       fail     port skew 147.0 ps at SS (limit 62.5) at shard 4's
+                         response buffer, behind the slice-gate delay cells;
+                         clock slew 160 ps at TT on 33 pins (limit 60)
+   gatesim      fail     every run fails from three of the four starts
+                         (seed2, seed3, all ones on the synthesized top,
+                         seed1, seed3, all ones on the final one): a
+                         shard's credit_limit assertion fires
+   ir           fail     VDD 3.81% and VSS 9.58% (top share 1.6%), worst
+                         VSS at (196.7, 101.0) in the hub
+
+The size figure counts the 1,524 HB hold cells as logic. The port skew
+comes from the delay cells that this run put on shard 4's slice gates, so
+that fix does not stand. The shift-mode misses are paths that the flow
+never timed, since its repair reads the functional SDC alone. The VSS drop
+in the hub is two and a half times the VDD drop, which points at the
+ground's vias or straps there rather than at the load.
+
 Next
 ====
 
 Repair on global-route parasitics, which this run left out (global
 route's own repair, or a repair stage between global and detailed route),
-should see the long wires that placement estimates missed; an ECO on the
+should see the long wires that placement estimates missed; the shift
+mode's SDC has to join the repair; an ECO on the
 routed database failed in trial (RSZ-0074 in setup repair, and a detailed
 route of 300,000 violations after a hold repair on the routed shard). The
 force_clocks register drives every clock gate's enable and wants a copy
-per shard column. Then sign-off of the top and the project's own checks on
-its final netlist.
+per shard column, and the slice gates' enables need a fix that keeps
+their registers at the mean arrival. The gate-level failure from random
+starts, the hub's ground drop and the shard LEF of the top's floorplan
+come next.

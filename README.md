@@ -40,9 +40,13 @@ eight passes (run 08). The first top GDS was written. On extracted wires
 the top misses setup at SS on 95 endpoints (worst -232.0 ps, clock-gate
 enables from the force_clocks register) and hold at FF on 2 (worst
 -6.1 ps), with 684 slew violations, because no repair has run on routed
-wire estimates yet. The top has no sign-off run at this commit, and the
-project's own top-level checks (flat timing, power ratios, IR drop, scan
-shift of the final netlist) have not run on it. The last RTL change (a pin gate and
+wire estimates yet. The top's first whole sign-off
+run (run 08) passes lvs, rtl, equiv, routing, power, bench, coverage and
+the timing constraints' checks, and fails size, crossings, macros,
+electrical, slack, clocks, gatesim and ir (each with its figure in
+`signoff/pending`). Of the project's own checks, the scan shift through
+every chain of the top's final netlist and the design share pass; power
+ratios and IR drop did not run on the top, and flat timing has not run. The last RTL change (a pin gate and
 a slice gate for each shard, commit 1df59ac) has been through the bench,
 mutants, coverage and the four-state check, and through the top's flow to
 detailed route. Open items stand in `signoff/pending`. Each figure names
@@ -69,12 +73,13 @@ the run or commit it comes from.
 | Top setup slack at SS, extracted | 0 ps | -232.0 ps, 95 endpoints | run 08 | open |
 | Top hold slack at FF, extracted | 0 ps | -6.1 ps, 2 endpoints | run 08 | open |
 | Top slew and capacitance | Liberty and SDC limits | 684 slew and 1 capacitance violations | run 08 | open |
-| Top sign-off | SIGNOFF PASS | not run | run 08 | open |
+| Top sign-off | SIGNOFF PASS | first run: 8 checks fail, see signoff/pending | run 08 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
-| Static IR drop at 1.25 times full load | at most 3% per rail | shard 0.26% VDD, 0.32% VSS (top not measured) | own check, shard only | open |
-| SLVT share | at most 35% of cells | shard 0.7% (final), top 0.6% (placed) | run 06, run 07 | met so far |
+| Static IR drop at 1.25 times full load | at most 3% per rail | shard 0.26% VDD, 0.32% VSS (own check); top at full load 3.81% VDD, 9.58% VSS (sign-off) | own check, shard only; run 08 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 08 | met |
+| Scan shift, top final netlist | every chain shifts | 37 chains, 44,770 bits, none wrong | scan shift, run 08 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
