@@ -226,6 +226,18 @@ on both levels.
    ir           fail     VDD 3.81% and VSS 9.58% (top share 1.6%), worst
                          VSS at (196.7, 101.0) in the hub
 
+The flat timing script (make flat-timing) read sign-off's exports of
+both levels and failed: the top keeps its hierarchy, and the flat session
+did not find the nets that the top's SPEF names inside it (such as
+u_control_registers/_0642_), so 4,918 drivers were partly annotated and,
+at FF, 33,179 not at all. As read, setup was -202.4 ps at SS on the same
+clock-gate enables, and hold -60.9 ps at SS and -67.8 ps at FF, the worst
+from shard 1's csr_rdata into the top's access_rdata, a path that the
+shard's Liberty view does not show to the top. The power ratio script
+did not run on the top: Verilator 5.046 stopped with an internal error
+(V3Localize) building the bench with the top's final netlist, and again
+with that pass turned off.
+
 The size figure counts the 1,524 HB hold cells as logic. The port skew
 comes from the delay cells that this run put on shard 4's slice gates, so
 that fix does not stand. The shift-mode misses are paths that the flow

@@ -46,7 +46,9 @@ the timing constraints' checks, and fails size, crossings, macros,
 electrical, slack, clocks, gatesim and ir (each with its figure in
 `signoff/pending`). Of the project's own checks, the scan shift through
 every chain of the top's final netlist and the design share pass; power
-ratios and IR drop did not run on the top, and flat timing has not run. The last RTL change (a pin gate and
+ratios and IR drop did not run on the top (Verilator stops with an
+internal error on the top's netlist), and flat timing fails, since its
+session does not annotate the nets inside the top's kept hierarchy. The last RTL change (a pin gate and
 a slice gate for each shard, commit 1df59ac) has been through the bench,
 mutants, coverage and the four-state check, and through the top's flow to
 detailed route. Open items stand in `signoff/pending`. Each figure names
