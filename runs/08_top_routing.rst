@@ -186,6 +186,9 @@ on the top's final netlist, with the shard's final netlist in each shard
 (37 chains, 44,770 bits, none wrong), and the design-share script passed
 on both levels.
 
+The run took 80 minutes, 73 of them in drc, and ended SIGNOFF FAIL: 20
+checks pass, ten fail, and levels is open on the shard's own open run.
+
 ::
 
    Check        Result   Figure
@@ -200,13 +203,15 @@ on both levels.
    corners      pass
    coverage     pass
    bench        pass
+   mutants      pass
    lvs          pass
-   power        pass     each shard counted with its own run's 22.3 mW
+   power        pass     192.3 mW, each shard with its own run's 22.3 mW
    constrained  pass
    exceptions   pass
    sdc          pass
    rtl          pass     final netlist matches the RTL, scan_en = 0
    routing      pass
+   goals        pass
    size         fail     30,040 own cells against 30,000
    crossings    fail     reg_clk chain now ends on request_addr[7]
    macros       fail     shard LEF: SLVTN and SLVTP obstructions differ
@@ -225,6 +230,11 @@ on both levels.
                          shard's credit_limit assertion fires
    ir           fail     VDD 3.81% and VSS 9.58% (top share 1.6%), worst
                          VSS at (196.7, 101.0) in the hub
+   drc          fail     V6.S.1-2-3 32,443 and V8.S.1-2 56,652 in the
+                         grid's via arrays, M6.W.2 490 and M7.W.2 343, on
+                         490 of 2,450 windows
+   record       error    no row for the top in runs/signoff.csv
+   levels       open     the shard's run is open
 
 The flat timing script (make flat-timing) read sign-off's exports of
 both levels and failed: the top keeps its hierarchy, and the flat session

@@ -41,10 +41,11 @@ the top misses setup at SS on 95 endpoints (worst -232.0 ps, clock-gate
 enables from the force_clocks register) and hold at FF on 2 (worst
 -6.1 ps), with 684 slew violations, because no repair has run on routed
 wire estimates yet. The top's first whole sign-off
-run (run 08) passes lvs, rtl, equiv, routing, power, bench, coverage and
-the timing constraints' checks, and fails size, crossings, macros,
-electrical, slack, clocks, gatesim and ir (each with its figure in
-`signoff/pending`). Of the project's own checks, the scan shift through
+run (run 08) ends SIGNOFF FAIL: lvs, rtl, equiv, routing, power, bench,
+mutants, coverage and the timing constraints' checks pass, and size,
+crossings, macros, electrical, slack, clocks, gatesim, ir, drc (the power
+grid's via arrays) and record fail, each with its figure in
+`signoff/pending`. Of the project's own checks, the scan shift through
 every chain of the top's final netlist and the design share pass; power
 ratios and IR drop did not run on the top (Verilator stops with an
 internal error on the top's netlist), and flat timing fails, since its
@@ -75,7 +76,7 @@ the run or commit it comes from.
 | Top setup slack at SS, extracted | 0 ps | -232.0 ps, 95 endpoints | run 08 | open |
 | Top hold slack at FF, extracted | 0 ps | -6.1 ps, 2 endpoints | run 08 | open |
 | Top slew and capacitance | Liberty and SDC limits | 684 slew and 1 capacitance violations | run 08 | open |
-| Top sign-off | SIGNOFF PASS | first run: 8 checks fail, see signoff/pending | run 08 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass, 10 fail, levels open | run 08 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
 | Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
 | Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
