@@ -363,9 +363,13 @@ module hubnerite_dir_tb;
   endtask
 
   task automatic start_block();
+    // Checks stay off until the core reset has reached every shard. A shard's
+    // checks are disabled only by its registered reset, which starts random.
+    $assertoff;
     core_rst_n = 0;
     reg_rst_n  = 0;
     cycles(20);
+    $asserton;
     @(negedge reg_clk);
     reg_rst_n = 1;
     release_core_reset();
