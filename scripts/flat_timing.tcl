@@ -61,21 +61,15 @@ if {$::env(FLAT_BLOCK) ne ""} {
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# A flat layout's SPEF may name '|' as its divider, since its names hold
-# slashes. The divider is taken from each file and set back afterwards.
-proc read_parasitics {spef args} {
-    set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-    sta::set_path_divider $divider
-    read_spef {*}$args $spef
-    sta::set_path_divider /
-}
-
-# Nets across a block's edge are stitched from the top's part and each
-# instance's part.
+# The session keeps '/' as its divider whatever a file's *DIVIDER says,
+# since read_spef maps the file's divider itself. With '|' in the session,
+# the nets of the top's kept modules (u_control_registers/_0642_) were not
+# found. Nets across a block's edge are stitched from the top's part and
+# each instance's part.
 proc read_all_parasitics {blocks} {
-    read_parasitics $::env(FLAT_TOP_SPEF)
+    read_spef $::env(FLAT_TOP_SPEF)
     foreach inst $blocks {
-        read_parasitics $::env(FLAT_BLOCK_SPEF) -path $inst
+        read_spef -path $inst $::env(FLAT_BLOCK_SPEF)
     }
 }
 
