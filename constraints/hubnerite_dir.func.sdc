@@ -52,8 +52,15 @@ set_output_delay {*}$core_outside -min 0   $pipe_outputs
 # The tester drives and samples these only in shift mode. In functional mode
 # they keep a fifth of the period outside, which bounds the wires between the
 # west edge and the shards' scan pins.
-set test_inputs  [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+# Chain 36 holds the reg_clk flops, so its ports belong to reg_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs  [get_ports [concat scan_en test_mode $core_scan_in]]
+set test_outputs [get_ports $core_scan_out]
 
 set_input_delay  {*}$core_outside -max 250 $test_inputs
 set_input_delay  {*}$core_outside -min 0   $test_inputs
@@ -72,6 +79,14 @@ set_input_delay  {*}$reg_outside -max 5000 $csr_inputs
 set_input_delay  {*}$reg_outside -min 0    $csr_inputs
 set_output_delay {*}$reg_outside -max 5000 $csr_outputs
 set_output_delay {*}$reg_outside -min 0    $csr_outputs
+
+set reg_scan_in  [get_ports {scan_in[36]}]
+set reg_scan_out [get_ports {scan_out[36]}]
+
+set_input_delay  {*}$reg_outside -max 250 $reg_scan_in
+set_input_delay  {*}$reg_outside -min 0   $reg_scan_in
+set_output_delay {*}$reg_outside -max 250 $reg_scan_out
+set_output_delay {*}$reg_outside -min 0   $reg_scan_out
 
 # ---------------------------------------------------------------------------
 # Resets

@@ -40,9 +40,16 @@ set_timing_derate -late  1.05 -net_delay
 # ---------------------------------------------------------------------------
 set core_outside [at_mean_arrival core_clk]
 
-set core_inputs  [get_ports {pipe_req_valid* pipe_req_class* pipe_req_data* pipe_rsp_credit*
-                             core_rst_n scan_en test_mode scan_in*}]
-set core_outputs [get_ports {pipe_req_credit* pipe_rsp_valid* pipe_rsp_data* scan_out*}]
+# Chain 36 holds the reg_clk flops, so its ports belong to reg_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_inputs  [get_ports [concat {pipe_req_valid* pipe_req_class* pipe_req_data* pipe_rsp_credit*
+                                     core_rst_n scan_en test_mode} $core_scan_in]]
+set core_outputs [get_ports [concat {pipe_req_credit* pipe_rsp_valid* pipe_rsp_data*} $core_scan_out]]
 
 set_input_delay  {*}$core_outside -max 4000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
@@ -54,10 +61,28 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ---------------------------------------------------------------------------
 set reg_outside [at_mean_arrival reg_clk]
 
-set reg_inputs  [get_ports {csr_req csr_write csr_addr* csr_wdata* reg_rst_n}]
-set reg_outputs [get_ports {csr_ack csr_rdata*}]
+set reg_inputs  [get_ports {csr_req csr_write csr_addr* csr_wdata* reg_rst_n scan_in[36]}]
+set reg_outputs [get_ports {csr_ack csr_rdata* scan_out[36]}]
 
 set_input_delay  {*}$reg_outside -max 4000 $reg_inputs
 set_input_delay  {*}$reg_outside -min 0    $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0    $reg_outputs
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+# The resets are asserted asynchronously, and the synchronizers take the
+# release, so there is no removal check.
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# ---------------------------------------------------------------------------
+# Crossings between core_clk and reg_clk
+# ---------------------------------------------------------------------------
+# No chain crosses between the clocks. A crossing ends on a scan flop, whose
+# D input is not selected while shifting, or on a synchronizer's first stage,
+# which is in no chain, so no hold check across the clocks guards a shifted
+# bit.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Same for the direction back to reg_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -69,15 +69,6 @@ built     = "build/hubnerite_dir/floorplan/power_sources.toml"
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
-# The last flop of the reg_clk chain drives scan_out[36], which the SDC
-# times against core_clk. The path carries data only in shift mode. The
-# chain is ordered after the clock tree, and ends on a request_addr bit.
-[[crossing]]
-scheme = "other"
-from   = ["u_register_port.request_addr"]
-to     = ["scan_out"]
-reason = "scan chain 36 ends on scan_out[36]; the path carries data only in shift mode, where the tester runs both clocks at 100 MHz"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_register_port.request", "u_register_sync.acknowledge"]
