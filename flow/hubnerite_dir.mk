@@ -68,27 +68,27 @@ top_synth_command     = $(call top_orfs,do-yosys-canonicalize do-yosys)
 # Netlist database with scan flops
 top_scan_after       := synth
 top_scan_inputs       = $(TOP_SDC) $(TOP_FLOW_DIR)/flow.sdc $(TOP_FLOW_DIR)/scan_flops.tcl \
-                        $(FLOW_COMMON_DIR)/scan.tcl $(FLOW_COMMON_DIR)/report_cells.tcl
+                        $(FLOW_COMMON_DIR)/scan.tcl $(FLOW_COMMON_DIR)/report_cells.tcl $(SHARD_FINAL_VIEW_FILES)
 top_scan_outputs      = $(TOP_RESULTS)/1_synth.odb $(TOP_REPORTS)/cells_synth.txt
 top_scan_command      = cp $(TOP_FLOW_DIR)/flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc && \
-                        $(call top_orfs,do-1_synth) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/report_cells.tcl,1_3_cells,REPORT_DB=1_synth.odb REPORT_NAME=cells_synth)
+                        $(call top_final_orfs,do-1_synth) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_cells.tcl,1_3_cells,REPORT_DB=1_synth.odb REPORT_NAME=cells_synth)
 
 # Outline, shards, pins, crypto quarter and power grid
 top_floorplan_after  := scan
-top_floorplan_inputs  = $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/pdn.tcl $(SHARD_VIEW_FILES) \
+top_floorplan_inputs  = $(TOP_FLOW_DIR)/floorplan.py $(TOP_FLOW_DIR)/pdn.tcl $(SHARD_FINAL_VIEW_FILES) \
                         $(FLOW_COMMON_DIR)/check_design.tcl
 top_floorplan_outputs = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLAN)/outline.json
 top_floorplan_command = mkdir -p $(TOP_PLAN) && \
                         $(call top_floorplan,outline --database $(TOP_RESULTS)/1_synth.odb) && \
-                        $(call top_orfs,do-2_1_floorplan) && \
+                        $(call top_final_orfs,do-2_1_floorplan) && \
                         $(call top_floorplan,apply --database $(TOP_RESULTS)/2_1_floorplan.odb \
                             --output $(TOP_RESULTS)/2_2_floorplan_macro.odb) && \
-                        $(call top_orfs,do-2_3_floorplan_tapcell do-2_4_floorplan_pdn) && \
+                        $(call top_final_orfs,do-2_3_floorplan_tapcell do-2_4_floorplan_pdn) && \
                         $(call top_floorplan,finish --database $(TOP_RESULTS)/2_4_floorplan_pdn.odb \
                             --output $(TOP_RESULTS)/2_floorplan.odb) && \
-                        $(call top_orfs,do-2_floorplan.sdc) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/check_design.tcl,2_5_checks,CHECK_DB=2_floorplan.odb CHECKS="macros supply_fixed")
+                        $(call top_final_orfs,do-2_floorplan.sdc) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/check_design.tcl,2_5_checks,CHECK_DB=2_floorplan.odb CHECKS="macros supply_fixed")
 
 # Global placement. Every pin is placed by the floorplan, so the stock pin
 # placement is replaced by a copy. The free placement is kept apart from the
@@ -96,9 +96,9 @@ top_floorplan_command = mkdir -p $(TOP_PLAN) && \
 top_gp_after         := floorplan
 top_gp_inputs         = $(FLOW_COMMON_DIR)/connect_supply.tcl
 top_gp_outputs        = $(TOP_RESULTS)/3_3_place_gp_free.odb
-top_gp_command        = $(call top_orfs,do-3_1_place_gp_skip_io) && \
+top_gp_command        = $(call top_final_orfs,do-3_1_place_gp_skip_io) && \
                         cp $(TOP_RESULTS)/3_1_place_gp_skip_io.odb $(TOP_RESULTS)/3_2_place_iop.odb && \
-                        $(call top_orfs,do-3_3_place_gp) && \
+                        $(call top_final_orfs,do-3_3_place_gp) && \
                         cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_3_place_gp_free.odb
 
 # Hub guides, repair and detailed placement. The placed timing report reads
@@ -111,18 +111,18 @@ top_place_inputs      = $(TOP_FLOW_DIR)/guides.py $(TOP_FLOW_DIR)/repair_setup.t
 top_place_outputs     = $(TOP_PLACED) $(TOP_REPORTS)/timing_placed.txt $(TOP_REPORTS)/hubnerite_dir_placed.png
 top_place_command     = $(OPENROAD) -python -no_splash -no_init $(TOP_FLOW_DIR)/guides.py --plan $(TOP_PLAN) \
                             --database $(TOP_RESULTS)/3_3_place_gp_free.odb --output $(TOP_RESULTS)/3_3_place_gp.odb && \
-                        $(call top_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/check_design.tcl,3_6_checks,CHECK_DB=3_place.odb CHECKS="sdc constrained macros supply placement") && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/report_cells.tcl,3_7_cells,REPORT_DB=3_place.odb REPORT_NAME=cells_placed) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/report_timing.tcl,3_8_timing,REPORT_DB=3_place.odb REPORT_NAME=timing_placed \
+                        $(call top_final_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/check_design.tcl,3_6_checks,CHECK_DB=3_place.odb CHECKS="sdc constrained macros supply placement") && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_cells.tcl,3_7_cells,REPORT_DB=3_place.odb REPORT_NAME=cells_placed) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_timing.tcl,3_8_timing,REPORT_DB=3_place.odb REPORT_NAME=timing_placed \
                             SDC_FILE=$(abspath $(TOP_SDC))) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/save_picture.tcl,3_9_picture,REPORT_DB=3_place.odb REPORT_NAME=hubnerite_dir_placed QT_QPA_PLATFORM=offscreen)
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/save_picture.tcl,3_9_picture,REPORT_DB=3_place.odb REPORT_NAME=hubnerite_dir_placed QT_QPA_PLATFORM=offscreen)
 
 # Picture of the placed top, with the cells as a density map
 top_picture_after    := place
 top_picture_inputs    = $(TOP_FLOW_DIR)/picture.tcl
 top_picture_outputs   = $(TOP_WORK)/hubnerite_dir_placed.png
-top_picture_command   = $(call top_run,$(TOP_FLOW_DIR)/picture.tcl,3_10_density,REPORT_DB=3_place.odb \
+top_picture_command   = $(call top_final_run,$(TOP_FLOW_DIR)/picture.tcl,3_10_density,REPORT_DB=3_place.odb \
                             REPORT_NAME=hubnerite_dir_placed_density QT_QPA_PLATFORM=offscreen) && \
                         cp $(TOP_REPORTS)/hubnerite_dir_placed_density.png $(TOP_WORK)/hubnerite_dir_placed.png
 
@@ -136,13 +136,14 @@ TOP_UNSCANNED         = *first_stage* *u_reset_control*_sync*data_out*
 top_stitch_after     := place
 top_stitch_inputs     = $(TOP_CONFIG) $(FLOW_COMMON_DIR)/stitch_scan.tcl
 top_stitch_outputs    = $(TOP_RESULTS)/3_6_place_scan.odb $(TOP_REPORTS)/scan_chains.txt
-top_stitch_command    = $(call top_run,$(FLOW_COMMON_DIR)/stitch_scan.tcl,3_6_place_scan,STITCH_DB=3_5_place_dp.odb \
+top_stitch_command    = $(call top_final_run,$(FLOW_COMMON_DIR)/stitch_scan.tcl,3_6_place_scan,STITCH_DB=3_5_place_dp.odb \
                             STITCH_OUTPUT=3_6_place_scan.odb STITCH_UNSCANNED="$(TOP_UNSCANNED)") && \
                         cp $(TOP_RESULTS)/3_6_place_scan.odb $(TOP_PLACED) && \
-                        $(call top_run,$(FLOW_COMMON_DIR)/check_design.tcl,3_7_checks_scan,CHECK_DB=3_place.odb \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/check_design.tcl,3_7_checks_scan,CHECK_DB=3_place.odb \
                             CHECKS="sdc constrained supply placement")
 
-# From the clock tree onwards the flow reads the routed shard's views
+# From the netlist database onwards the flow reads the routed shard's
+# views, so that the top's database holds the LEF that sign-off reads.
 top_final_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),SHARD_VIEWS=$(abspath $(SHARD_VIEWS_FINAL)) \
                  FLOORPLAN_DIR=$(abspath $(TOP_PLAN)) $(1))
 top_final_run  = $(call top_final_orfs,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
@@ -157,27 +158,30 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
-# Global route, without its repair, since hold is repaired in the tree
-# stage and setup has over 100 ps to spare there. Derating M2 and M3 over
-# the hub left a few hundred gcells over after 25 rounds of minutes each,
-# so the platform's adjustments stand, with 20 rounds and congestion
-# allowed. Should the stock step stop on overflow alone (GRT-0116), its
-# guides are complete, and they are kept when at most TOP_GRT_OVERFLOW
-# gcells are over.
+# Global route, then repair on its parasitics. Without that repair the
+# routed top kept 684 slew misses on long wires and missed setup by 232 ps
+# at the slice-gate enables, which the estimates after the tree had not
+# shown. Derating M2 and M3 over the hub left a few hundred gcells over
+# after 25 rounds of minutes each, so the platform's adjustments stand,
+# with 20 rounds and congestion allowed. Should the stock step stop on
+# overflow alone (GRT-0116), its guides are complete, and they are kept
+# when at most TOP_GRT_OVERFLOW gcells are over.
 TOP_GRT_OVERFLOW      = 400
 TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
-                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=1 \
+                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=0 \
                             GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGUMENTS)")
 
-# Detailed route on those guides, and filler cells
+# Detailed route on those guides, and filler cells. It runs alone, on a
+# fixed 12 threads.
+TOP_ROUTE_THREADS     = 12
 top_route_after      := grt
 top_route_inputs      = $(TOP_FLOW_DIR)/detail_route.tcl
 top_route_outputs     = $(TOP_RESULTS)/5_route.odb
-top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route) && \
+top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route,ROUTE_THREADS=$(TOP_ROUTE_THREADS)) && \
                         $(call top_final_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Final database, netlist and GDS with the shards merged, timed on
@@ -216,10 +220,12 @@ shard-views-top:
 
 synth-top: shard-views-top
 	@$(call top_stage,synth)
+
+# The netlist database takes the routed shard's LEF, so that the top's
+# database holds the abstract that sign-off reads.
+floorplan-top: synth-top views-shard
 	@$(call top_stage,scan)
 	@cat $(TOP_REPORTS)/cells_synth.txt
-
-floorplan-top: synth-top
 	@$(call top_stage,floorplan)
 
 place-top: floorplan-top
@@ -232,7 +238,7 @@ scan-top: place-top
 	@$(call top_stage,stitch)
 	@cat $(TOP_REPORTS)/scan_chains.txt
 
-cts-top: scan-top views-shard
+cts-top: scan-top
 	@$(call top_stage,cts)
 	@cat $(TOP_REPORTS)/timing_cts.txt
 

@@ -53,8 +53,17 @@ read_sdc $::env(SDC_FILE)
 # Slack
 # ---------------------------------------------------------------------------
 proc slack_summary { corner side } {
-  set worst [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1]
-  set worst_slack [expr { [llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0 }]
+  # One path a group comes back, so the worst is the least of them.
+  set worst_slack ""
+  foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if { $worst_slack eq "" || $slack < $worst_slack } {
+      set worst_slack $slack
+    }
+  }
+  if { $worst_slack eq "" } {
+    set worst_slack 0.0
+  }
   set total 0.0
   set failing 0
   foreach path_end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \

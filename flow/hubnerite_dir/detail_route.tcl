@@ -7,6 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set_thread_count $::env(ROUTE_THREADS)
 
 # A global route that stopped on overflow marks every guide congested, and
 # detailed route refuses those. They are written again unmarked, as

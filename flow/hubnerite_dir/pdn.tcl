@@ -27,7 +27,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.65  -pitch 12.5 -offs
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The deck wants V6 cuts 45 nm apart, and an M6 pad at most 640 nm tall.
+# Six rows at 78 nm give a 444 nm pad across the 1.6 um M8 strap.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 # The deck wants V8 cuts 57 nm apart, wider than pdngen's via arrays.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -35,7 +37,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Shards
 # ---------------------------------------------------------------------------
 # Each shard's M6 supply pins meet the M9 mesh by stacked vias. The deck
-# wants V6 cuts 45 nm apart, wider than pdngen's via arrays.
+# wants V8 cuts 57 nm apart and an M7 pad at most 640 nm wide, so each
+# stack holds four columns at 114 nm (a 630 nm M7 pad).
+# The halo is kept under the rows' 1.08 um, since a rail on the halo's
+# edge got no via and fed its row from the channels (67 mV on VSS).
 define_pdn_grid -macro -cells hubnerite_shard -name shard -voltage_domains CORE \
-    -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid shard -layers {M6 M9} -cut_pitch {0.078 0.078}
+    -halo {0.9 0.9 0.9 0.9}
+add_pdn_connect -grid shard -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
