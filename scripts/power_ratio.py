@@ -305,7 +305,10 @@ def build_bench(work, model_files, design_files, traced_scopes, threads):
                        "".join(f'tracing_on -scope "{scope}"\n' for scope in traced_scopes))
 
     objects = work / "obj"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+    # Gate optimisation stays off. With the top's netlist, Verilator 5.046
+    # otherwise sets a trace activity flag of a fork..join_none process
+    # outside any function and stops in V3Localize.
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-fno-gate",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-SPECIFYIGN",
                "-DFUNCTIONAL", "-DUNIT_DELAY=",
