@@ -72,8 +72,11 @@ set_output_delay {*}$reg_outside -min 0    $reg_outputs
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# The resets are asserted asynchronously, and the synchronizers take the
-# release, so there is no removal check.
+# The resets are asserted asynchronously and reach only the clear pins of
+# their reset synchronizers. The wire is bounded by one functional core_clk
+# period, as in functional mode.
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {core_rst_n reg_rst_n}]
+# The synchronizers take the release, so there is no removal check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # ---------------------------------------------------------------------------
