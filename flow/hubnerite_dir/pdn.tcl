@@ -39,8 +39,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Each shard's M6 supply pins meet the M9 mesh by stacked vias. The deck
 # wants V8 cuts 57 nm apart and an M7 pad at most 640 nm wide, so each
 # stack holds four columns at 114 nm (a 630 nm M7 pad).
-# The halo is kept under the rows' 1.08 um, since a rail on the halo's
-# edge got no via and fed its row from the channels (67 mV on VSS).
+# Below and above a shard the halo is kept under the rows' 1.08 um, since
+# a rail on the halo's edge got no via and fed its row from the channels
+# (67 mV on VSS). Beside it the halo stays at 1.08 um: at 0.9 um a strap
+# moved to the channel's edge and fed its VDD rails from one end (47 mV).
 define_pdn_grid -macro -cells hubnerite_shard -name shard -voltage_domains CORE \
-    -halo {0.9 0.9 0.9 0.9}
+    -halo {1.08 0.9 1.08 0.9}
 add_pdn_connect -grid shard -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
