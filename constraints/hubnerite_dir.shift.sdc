@@ -48,7 +48,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_inputs  [get_ports [concat {pipe_req_valid* pipe_req_class* pipe_req_data* pipe_rsp_credit*
-                                     core_rst_n scan_en test_mode} $core_scan_in]]
+                                     scan_en test_mode} $core_scan_in]]
 set core_outputs [get_ports [concat {pipe_req_credit* pipe_rsp_valid* pipe_rsp_data*} $core_scan_out]]
 
 set_input_delay  {*}$core_outside -max 4000 $core_inputs
@@ -61,7 +61,7 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ---------------------------------------------------------------------------
 set reg_outside [at_mean_arrival reg_clk]
 
-set reg_inputs  [get_ports {csr_req csr_write csr_addr* csr_wdata* reg_rst_n scan_in[36]}]
+set reg_inputs  [get_ports {csr_req csr_write csr_addr* csr_wdata* scan_in[36]}]
 set reg_outputs [get_ports {csr_ack csr_rdata* scan_out[36]}]
 
 set_input_delay  {*}$reg_outside -max 4000 $reg_inputs
@@ -72,6 +72,9 @@ set_output_delay {*}$reg_outside -min 0    $reg_outputs
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$reg_outside  0 [get_ports reg_rst_n]
+
 # The resets are asserted asynchronously and reach only the clear pins of
 # their reset synchronizers. The wire is bounded by one functional core_clk
 # period, as in functional mode.
