@@ -20,6 +20,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 07   top, taller hub                 clock tree  -81.3    -85       -85.6   14        n/a    7,468     fdb146b
 08   top, hold repaired              clock tree  +118.1   0         +14.4   0         n/a    8,037     21c40a1
 08   top, routed                     GDS         -232.0   -3,206    -6.1    0         0      n/r       cb31130
+09   top, grid and repairs           clock tree  -20.9    -27       +9.6    n/a       n/a    n/r       cc145bb
+09   top, routed                     GDS         -124.2   -299      -38.4   0         0      8,216     cc145bb
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -30,6 +32,8 @@ clock-tree rows of run 07 are on estimated wires, with hold not repaired,
 and the area is the placed one. The row of run 08 is on estimated wires
 after hold repair, and its overflow is from global route with the
 platform's adjustments (global route commit 9200d3a). Its GDS row is on
-extracted wires, and DRC is the router's count.
+extracted wires, and DRC is the router's count. The rows of run 09 are
+read as in run 08; its overflow is from global route before its repair,
+and its area is the final one from the design-share script.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -19,7 +19,7 @@ along the north edge, the logic below them, and the pins on the south edge.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 08): the eight shards in an L, the hub along the south
+The routed top (run 09): the eight shards in an L, the hub along the south
 edge, the pipeline ports on the south and west edges, and the crypto
 quarter empty at the north-east.
 
@@ -30,30 +30,35 @@ shard is routed, meets setup and hold at extracted parasitics, and its
 whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
 (run 06). The cause of that mismatch is known: synthesis maps the
 transaction table's and wait queues' arrays as memories of eight entries a
-word, so their flops carry other names than the RTL's registers (run 08);
-the flow change that maps them entry by entry is not made yet, since it
-rebuilds both levels. The top now
-meets setup and hold after its clock tree on estimated wires, with the
-scan chains reordered by clock leaf and hold repaired, its global route
-has no overflow, and its detailed route converged to no violation in
-eight passes (run 08). The first top GDS was written. On extracted wires
-the top misses setup at SS on 95 endpoints (worst -232.0 ps, clock-gate
-enables from the force_clocks register) and hold at FF on 2 (worst
--6.1 ps), with 684 slew violations, because no repair has run on routed
-wire estimates yet. The top's first whole sign-off
-run (run 08) ends SIGNOFF FAIL: lvs, rtl, equiv, routing, power, bench,
-mutants, coverage and the timing constraints' checks pass, and size,
-crossings, macros, electrical, slack, clocks, gatesim, ir, drc (the power
-grid's via arrays) and record fail, each with its figure in
-`signoff/pending`. Of the project's own checks, the scan shift through
-every chain of the top's final netlist and the design share pass; power
-ratios and IR drop did not run on the top (Verilator stops with an
-internal error on the top's netlist), and flat timing fails, since its
-session does not annotate the nets inside the top's kept hierarchy. The last RTL change (a pin gate and
-a slice gate for each shard, commit 1df59ac) has been through the bench,
-mutants, coverage and the four-state check, and through the top's flow to
-detailed route. Open items stand in `signoff/pending`. Each figure names
-the run or commit it comes from.
+word, so their flops carry other names than the RTL's registers (run 08).
+The flow change that maps them entry by entry is not made yet, since it
+rebuilds both levels.
+
+The top was rebuilt to GDS in run 09 (flow of commit cc145bb, RTL of
+commit 1df59ac) with new via pitches in its grid, the routed shard's LEF
+from its netlist database on, repair at global route and corrected shift
+constraints. Its detailed route converged to no violation. On extracted
+wires it misses setup at SS on 13 clock-gate enables (worst -124.2 ps, at
+shard 4's slice gate) and hold at FF on 47 inputs of shard 0, whose clock
+pin arrives late behind a long clock wire (worst -38.4 ps). In the top's
+whole sign-off run (run 09) crossings, gatesim, macros and drc now pass
+with the 20 checks that passed before, and size, slack, clocks,
+electrical, ir and levels are open. The run itself ended SIGNOFF FAIL, on
+four pending rows that nothing failed under any more (since removed) and
+on exceptions, which read the shift SDC while it was corrected; the timing
+constraint checks passed when run again on the corrected SDC
+(runs/09_top_second_pass.rst). Each miss stands in `signoff/pending` with
+its figure. The grid's halo was corrected after the run (commit
+21e11b2) and has not been rebuilt. The shard's report script changed in
+run 09 (its clock-tree stage reads it), so the next `make` of the shard
+runs its stages from the clock tree again.
+
+Of the project's own checks on the top's final netlist, the scan shift
+through every chain, the design share and the power ratios pass (idle
+4.8%, quarter 33.9%), and flat timing and IR drop fail (run 09). The last
+RTL change (a pin gate and a slice gate for each shard, commit 1df59ac) has
+been through the bench, mutants, coverage and the four-state check. Each
+figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -61,34 +66,36 @@ the run or commit it comes from.
 | Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 06 | met |
 | Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 07 (RTL of commit 1df59ac) | met |
 | Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
-| Shard cells (planned 25,000) | locked size 50,000; synthesis may hold 1.5 times it | 27,804 synthesized, 26,788 final | run 06 | met |
-| Top cells (planned 15,000) | locked size 30,000; synthesis may hold 1.5 times it | 45,253 placed, of which 18,096 buffers and inverters | run 07 | within the bar, above the plan |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,804 synthesized, 26,788 final | run 06 | met |
+| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,040 synthesized; 50,332 final | size check, run 09 (netlist of run 07) | open |
 | Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 06 | met |
 | Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
 | Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | +118.1 ps (estimated wires) | run 08 | met at that stage |
-| Top hold slack after the clock tree, FF | 0 ps | +14.4 ps at FF, +24.1 ps at SS, 1,524 HB cells (estimated wires) | run 08 | met at that stage |
-| Top global route | no overflow | none, after 20 rounds in 740 s | run 08 | met |
-| Top detailed route | no violation | none after eight passes, 2 h 9 min | run 08 | met |
-| Top setup slack at SS, extracted | 0 ps | -232.0 ps, 95 endpoints | run 08 | open |
-| Top hold slack at FF, extracted | 0 ps | -6.1 ps, 2 endpoints | run 08 | open |
-| Top slew and capacitance | Liberty and SDC limits | 684 slew and 1 capacitance violations | run 08 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass, 10 fail, levels open | run 08 | open |
+| Top setup slack after the clock tree, SS | 0 ps | -20.9 ps, 2 slice-gate enables (estimated wires) | run 09 | open |
+| Top hold slack after the clock tree, FF | 0 ps | +9.6 ps at FF, +34.1 ps at SS, 1,725 HB cells (estimated wires) | run 09 | met at that stage |
+| Top global route | no overflow | none, in 398 s, then repair on its parasitics | run 09 | met |
+| Top detailed route | no violation | none, 1 h 36 min on 12 threads | run 09 | met |
+| Top setup slack at SS, extracted | 0 ps | -124.2 ps, 13 clock-gate enables | run 09 | open |
+| Top hold slack at FF, extracted | 0 ps | -38.4 ps, 47 inputs of shard 0 | run 09 | open |
+| Top slew and capacitance | Liberty and SDC limits | 117 slew pins at SS (worst at the clock gates' SE pins), no capacitance violation | sign-off, run 09 | open |
+| Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open (with the recheck of the timing constraint checks) | run 09 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
-| Idle standard-cell power | at most 15% of full load | shard level 0.8% (top not measured) | own check, shard only | open |
-| Quarter-load standard-cell power | at most 40% of full load | shard level 31.3% (top not measured) | own check, shard only | open |
-| Static IR drop at 1.25 times full load | at most 3% per rail | shard 0.26% VDD, 0.32% VSS (own check); top at full load 3.81% VDD, 9.58% VSS (sign-off) | own check, shard only; run 08 | open |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 08 | met |
-| Scan shift, top final netlist | every chain shifts | 37 chains, 44,770 bits, none wrong | scan shift, run 08 | met |
+| Idle standard-cell power | at most 15% of full load | 4.8% of 62.7 mW | power ratio on both final netlists, run 09 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 33.9% | power ratio on both final netlists, run 09 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 9.54% VDD, 3.84% VSS; sum 9.81% VDD, 4.16% VSS | IR drop own check, run 09 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.8% (both final) | design share, run 09 | met |
+| Scan shift, top final netlist | every chain shifts | 37 chains, 44,770 bits, none wrong | scan shift, run 09 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
-figures are estimates. The shard-level power ratios and drop come from the
-project's own scripts run with the shard's final netlist in all eight
-places and the top as RTL; the top's own cells are not in them.
+figures are estimates. The power ratios and the own IR drop come from the
+project's scripts run on the top's final netlist with the shard's final
+netlist in all eight places (run 09). Sign-off's own drop at full load is
+6.74% on VDD, in the channel rows between shards 1 and 2, and 4.43% on
+VSS (run 09).
 
 ## Tools
 
@@ -115,8 +122,9 @@ is the project's sign-off.
 | `bash .ci/run` | what CI runs |
 
 Build results go to `build/`, which is not committed. Stages rerun when
-the content of their inputs changes. Every flow stage runs on eight
-threads, since the placer and router give other results at another count.
+the content of their inputs changes. Every flow stage runs on a fixed
+thread count, since the placer and router give other results at another
+count: eight, and twelve for the top's detailed route, which runs alone.
 
 ## Documents
 
