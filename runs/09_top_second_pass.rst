@@ -128,9 +128,13 @@ slew violations from 684 to 118. Hold at FF got worse.
 The setup misses are the clock-gate enables of run 08 less their long
 wires: shard 4's slice gate (-124.2 ps, from the shard's rsp_valid), and
 the slice and pin gates of shards 7, 5 and 3 from force_clocks (-73.4 ps
-and less). The hold misses all end at shard 0's inputs. Its pin gate is
-fed over a clock wire of 110 ps at FF behind a BUFx4f driving 47.8 fF,
-which the estimates of global route did not show. Shard 0's clock pin
+and less). The hold misses all end at shard 0's inputs. The tree hangs the pin
+gates of shards 0 and 4 on one leaf in the west channel, and shard 4's
+gate stands between the two shards, so shard 0's clock runs from
+(63.9, 221.7) straight down over shard 0 to its gate at (63.4, 100.2), one
+121 um wire on the layers over the shard with a BUFx4f at each end. That
+wire takes 110 ps at FF, which the estimates of global route did not
+show. Shard 0's clock pin
 arrives at 703 ps at SS, where the other shards' pins lie between 488 and
 566 ps (read in a scratch session on the flow's SPEF), and its inputs
 (scan inputs, the register bus, the reset and the request channel) miss
@@ -235,8 +239,10 @@ shard's Liberty view, counts 47. The worst is the shard's reset pin
 Next
 ====
 
-- Shard 0's clock: the trunk to its pin gate, and balance of the shard
-  pins against the top's registers on routed wires.
+- Shard 0's clock: a feed to its pin gate that stays off the shard
+  (an obstruction-aware tree, or the pin gates on a trunk of their own),
+  and balance of the shard pins against the top's registers on routed
+  wires.
 - The slice-gate enables: register the shard's rsp_valid and busy before
   the gate, or move the gate's cone, since repair alone leaves 124 ps.
 - force_clocks: one copy for each column of shards.
