@@ -72,9 +72,10 @@ Global route
 ============
 
 Global route reached no overflow in 398 s with the platform's adjustments.
-Repair on its parasitics then fixed 450 slew and 3 capacitance violations
-with 689 buffers (394 s), and setup and hold together in 241 s: 14
-buffers, 115 resized cells and 263 hold buffers. Setup stayed short at
+Repair on its parasitics then found 450 slew and 3 capacitance violations
+and inserted 689 buffers on 440 nets (394 s), and repaired setup and hold
+together in 241 s with 14 buffers, 115 resized cells and 263 hold
+buffers. Setup stayed short at
 three clock-gate enables, worst -53.8 ps at shard 4's slice gate. The
 stage took 20 minutes.
 
@@ -125,20 +126,22 @@ slew violations from 684 to 118. Hold at FF got worse.
    slow     shard pins 8         459.3     515.3     662.9     203.6
    fast     registers 7917       427.4     466.6     558.4     130.9
 
-The setup misses are the clock-gate enables of run 08 less their long
-wires: shard 4's slice gate (-124.2 ps, from the shard's rsp_valid), and
-the slice and pin gates of shards 7, 5 and 3 from force_clocks (-73.4 ps
-and less). The hold misses all end at shard 0's inputs. The tree hangs the pin
-gates of shards 0 and 4 on one leaf in the west channel, and shard 4's
-gate stands between the two shards, so shard 0's clock runs from
-(63.9, 221.7) straight down over shard 0 to its gate at (63.4, 100.2), one
-121 um wire on the layers over the shard with a BUFx4f at each end. That
-wire takes 110 ps at FF, which the estimates of global route did not
-show. Shard 0's clock pin
-arrives at 703 ps at SS, where the other shards' pins lie between 488 and
-566 ps (read in a scratch session on the flow's SPEF), and its inputs
-(scan inputs, the register bus, the reset and the request channel) miss
-hold by up to 38.4 ps.
+The setup misses are clock-gate enables. The worst is shard 4's slice
+gate, whose enable carries the shard's rsp_valid and which the removed
+delay cells had covered (-124.2 ps). Then come the slice and pin gates of
+shards 7, 5 and 3 from force_clocks (-73.4 ps and less), whose long wires
+the repair at global route shortened.
+
+The hold misses all end at shard 0's inputs. The tree hangs the pin gates
+of shards 0 and 4 on one leaf in the west channel, and shard 4's gate
+stands between the two shards, so shard 0's clock runs from (63.9, 221.7)
+straight down over shard 0 to its gate at (63.4, 100.2). That is one
+121 um wire on the layers over the shard, with a BUFx4f at each end, and
+it takes 110 ps at FF, which the estimates of global route did not show.
+Read in a scratch session on the flow's SPEF, shard 0's clock pin arrives
+at 703 ps at SS (late arrival), where the other shards' pins lie between
+488 and 566 ps. Its inputs (scan inputs, the register bus, the reset and
+the request channel) miss hold by up to 38.4 ps.
 
 The routed top, as the final stage's routing picture
 (runs/pictures/top_routed.png, 12 colours), looks as in run 08.
@@ -223,18 +226,24 @@ session's SPEF divider, and both ran on the top for the first time.
 ::
 
    Check         Result   Figure
-   scan shift    pass     37 chains, every bit shifted through
+   scan shift    pass     37 chains, 44,770 bits compared, none wrong
    design share  pass     top 1.8% SLVT, 48.2% utilization; shard 0.7% SLVT
    power ratio   pass     idle 4.8%, quarter 33.9% of 62.7 mW full load
    flat timing   fail     setup -113.5 ps at SS (13), hold -36.4 ps at FF (309)
    IR drop       fail     top VDD 9.54%, VSS 3.84% at 1.25 times full load;
                           shard 0.26% and 0.32%
 
-Flat timing finds the same setup misses as the top's sign-off run, and at
-FF 309 hold misses, every one into shard 0, where sign-off, with the
-shard's Liberty view, counts 47. The worst is the shard's reset pin
-(-36.4 ps). IR drop's worst VDD point is the channel row between shards
-1 and 2 (see Changes), where sign-off also reads its worst VDD drop.
+Flat timing finds the same 13 setup misses as the top's sign-off run
+(-113.5 ps against -124.2 ps), and at FF 309 hold misses, every one into
+shard 0, where sign-off, with the shard's Liberty view, counts 47. The
+worst is the shard's reset pin (-36.4 ps).
+
+IR drop's worst VDD point is the channel row between shards 1 and 2,
+where sign-off also reads its worst VDD drop. With the halo at 0.9 um on
+every side, a VDD strap moved to the channel's edge, so the channel rows'
+VDD rails are fed from one end. Commit 21e11b2 keeps 1.08 um beside the
+shards and 0.9 um below and above them; on the tap-cell database it puts
+both nets' straps back in the channel's middle. It has not been rebuilt.
 
 Next
 ====
