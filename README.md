@@ -62,9 +62,9 @@ figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 06 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 06 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 07 (RTL of commit 1df59ac) | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 09 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 09 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 09 (RTL of commit 1df59ac, bench of commit 191bcd4) | met |
 | Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,804 synthesized, 26,788 final | run 06 | met |
 | Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,040 synthesized; 50,332 final | size check, run 09 (netlist of run 07) | open |
