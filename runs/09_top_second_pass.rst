@@ -153,9 +153,10 @@ The views were written one corner a session (make views-top), and
 signoff ran on the routed top with --record (8 jobs). The make target was
 not used for it: report_corners.tcl, which also feeds the shard's tree
 stage, had changed, so make signoff-top began to rebuild the shard from
-its tree. That was stopped before it wrote a database, and the shard's
-stages from the tree on will run again at the next make, with the same
-inputs otherwise.
+its tree. That was stopped before it wrote a database. After the sign-off run
+the shard's stages from the tree on were run again (make views-shard):
+its LEF, its three Liberty views and its final netlist came out byte for
+byte the same, and its GDS the same size with a new timestamp.
 
 The shift SDC was corrected during the run, after slack showed 3.55 ns of
 recovery at the core reset synchronizer in shift mode: the resets had

@@ -50,8 +50,12 @@ constraint checks passed when run again on the corrected SDC
 (runs/09_top_second_pass.rst). Each miss stands in `signoff/pending` with
 its figure. The grid's halo was corrected after the run (commit
 21e11b2) and has not been rebuilt. The shard's report script changed in
-run 09 (its clock-tree stage reads it), so the next `make` of the shard
-runs its stages from the clock tree again.
+run 09 (its clock-tree stage reads it), so the shard's stages from the
+clock tree were run again after the top's sign-off run. Its views and
+final netlist came out byte for byte the same and its timing report
+unchanged (+14.4 ps setup, +13.0 ps hold). Its GDS has the same size and a
+new timestamp in its header, which the top's final stage reads, so that
+stage runs again at the next `make`.
 
 Of the project's own checks on the top's final netlist, the scan shift
 through every chain, the design share and the power ratios pass (idle
