@@ -234,6 +234,10 @@ session's SPEF divider, and both ran on the top for the first time.
    IR drop       fail     top VDD 9.54%, VSS 3.84% at 1.25 times full load;
                           shard 0.26% and 0.32%
 
+The fault targets of flat timing, power ratio and IR drop were run again
+after their scripts changed, and each damaged input failed its check
+(flat timing 4 of 4, power ratio 4 of 4, IR drop 4 of 4).
+
 Flat timing finds the same 13 setup misses as the top's sign-off run
 (-113.5 ps against -124.2 ps), and at FF 309 hold misses, every one into
 shard 0, where sign-off, with the shard's Liberty view, counts 47. The
