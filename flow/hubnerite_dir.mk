@@ -151,7 +151,8 @@ SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _
 
 # Clock tree, then setup and hold repair on it
 top_cts_after        := stitch
-top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
+top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/flow.sdc \
+                        $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
                         $(SHARD_FINAL_VIEW_FILES) $(FLOW_COMMON_DIR)/report_corners.tcl
 top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt $(TOP_REPORTS)/scan_chains_cts.txt
 top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \

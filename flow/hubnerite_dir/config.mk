@@ -20,6 +20,8 @@ export VERILOG_FILES   = $(PROJECT_DIR)/rtl/hubnerite_pkg.sv \
 # inputs.
 export TOP_FUNC_SDC    = $(PROJECT_DIR)/constraints/hubnerite_dir.func.sdc
 export SDC_FILE        = $(TOP_FLOW_DIR)/flow.sdc
+# The tree's hook reads the flow's SDC again, after ORFS has unset SDC_FILE
+export TOP_FLOW_SDC    = $(TOP_FLOW_DIR)/flow.sdc
 
 # ---------------------------------------------------------------------------
 # Shard views

@@ -2,11 +2,15 @@
 # post_cts.tcl   Timing repair on the built clock tree
 # ---------------------------------------------------------------------------
 # Port budgets count from the mean clock arrival, which exists only now, so
-# the functional SDC is read again with the tree marked as built. The
-# register nearest the mean is chosen on the estimated wires.
+# the flow's SDC is read again with the tree marked as built. The register
+# nearest the mean is chosen on the estimated wires. The flow's SDC leaves
+# scan_en and test_mode free, as in placement, so that the repairs below
+# and at global route see their nets: with the functional SDC read here,
+# test_mode stayed held at 0 and the clock gates' SE pins kept slews of
+# 0.63 ns (run 09).
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(TOP_FUNC_SDC)
+read_sdc $::env(TOP_FLOW_SDC)
 report_clock_latency -include_internal_latency
 
 # ---------------------------------------------------------------------------

@@ -32,26 +32,41 @@ module clock_control (
     // early clock edge. The pin gate stays open for a few edges after
     // release, until the shard's registered busy covers its initialization
     // sweep.
+    //
+    // The release window and force_clocks reach the gates of each shard
+    // through a register of that shard (hold_open), which the placer puts
+    // beside its gates: force_clocks, one register for the whole die, had
+    // less than the gates' early edge to reach the far shards. hold_open is
+    // high in the cycles in which the release count is not zero, as the
+    // count itself would be, and follows force_clocks one cycle later. The
+    // forced window moves by a cycle; the functional enables do not depend
+    // on it, since force_clocks only keeps idle clocks running.
     localparam logic [1:0] RELEASE_EDGES = 2'd3;
 
     for (genvar s = 0; s < 8; s++) begin : g_shard
         logic [1:0] release_count;
+        logic       hold_open;
         logic       pin_enable;
         logic       enable;
 
         always_ff @(posedge core_clk) begin
             if (!shard_rst_n[s]) begin
                 release_count <= RELEASE_EDGES;
-            end else if (release_count != 0) begin
-                release_count <= release_count - 1'b1;
+                hold_open     <= 1'b1;
+            end else begin
+                if (release_count != 0) begin
+                    release_count <= release_count - 1'b1;
+                end
+                // The count is above one exactly when it is not zero after
+                // this edge.
+                hold_open <= release_count[1] | force_clocks;
             end
         end
 
         assign pin_enable = ~shard_rst_n[s]
-                          | (release_count != 0)
+                          | hold_open
                           | shard_busy[s]
-                          | shard_send[s]
-                          | force_clocks;
+                          | shard_send[s];
 
         assign enable = pin_enable | shard_request[s];
 

@@ -257,6 +257,14 @@ module hubnerite_dir
                                | response_clock_request
                                | shard_pending
                                | shard_csr_req;
+    // A shard's response is taken by its slice's registers only if the
+    // slice gate is open, and the slice gate's enable carries the shard's
+    // busy in place of its rsp_valid.
+    for (genvar s = 0; s < 8; s++) begin : g_rsp_check
+        rsp_covered : assert property (@(posedge core_clk)
+            disable iff (!core_rst_n || !shard_rst_n[s]) !rsp_valid[s] || shard_busy[s]);
+    end
+
     assign port_clock_request  = ingress_clock_request
                                | egress_clock_request
                                | response_pending;

@@ -70,8 +70,14 @@ module response_crossbar
             end
         end
 
+        // A response in flight needs no request of its own: the shard's
+        // registered busy is high in every cycle in which rsp_valid is, and
+        // opens this slice's gate through the pin gate's enable. rsp_valid
+        // leaves the shard late in the cycle and could not reach the gate,
+        // which is clocked early, in time. The top checks the rule by an
+        // assertion (rsp_covered).
         assign rsp_credit[s]          = credit_return;
-        assign shard_clock_request[s] = buffer_not_empty | rsp_valid[s] | credit_return;
+        assign shard_clock_request[s] = buffer_not_empty | credit_return;
     end
 
     // -----------------------------------------------------------------------
