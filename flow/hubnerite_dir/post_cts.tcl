@@ -11,6 +11,14 @@
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(TOP_FLOW_SDC)
+
+# scan_en and test_mode are static in functional operation and change only
+# around shift, at 100 MHz, where the shift SDC times them. Against the
+# 1.25 ns clock, the scan_en tree to 8,000 flops reads 2.2 ns of setup miss
+# (run 09's routed top), which setup repair would chase. Their nets stay
+# free for the slew and capacitance repair and for hold on the scan paths,
+# which start at flops, not at these ports.
+set_false_path -from [get_ports {scan_en test_mode}]
 report_clock_latency -include_internal_latency
 
 # ---------------------------------------------------------------------------
