@@ -542,11 +542,12 @@ shard s pin        shard s's reset branch is low, and for 3 edges after
                    its release. The shard drives busy. The crossbar output
                    register holds a message for the shard, a response
                    credit is returned to it, or a register access for it
-                   is on the bus or awaited. CONTROL[0] is set.
+                   is on the bus or awaited. CONTROL[0] was set in the
+                   cycle before.
 shard s slice      the pin gate is enabled, or an ingress queue head
                    targets the shard and a credit of its class is held,
                    or the shard pulses req_credit, or the response buffer
-                   holds or receives a response.
+                   holds a response.
 port p             port p's reset branch is low. The input port register
                    holds a message, a class queue holds one, a credit
                    pulse is pending or being sent, the credit input
@@ -554,6 +555,15 @@ port p             port p's reset branch is low. The input port register
                    response buffer head targets pipeline p. CONTROL[0] is
                    set.
 =================  ========================================================
+
+The release window and CONTROL[0] reach each shard's gates through one
+register of that shard (hold_open), which is placed beside the gates,
+because a single CONTROL[0] flop could not reach the far shards' early
+gates within the cycle. The slice gate takes no term for a response
+arriving from the shard. The shard's busy is high in every cycle in which
+its rsp_valid is, so the pin gate's enable already opens the slice for the
+edge that takes the response, and an assertion at the top (rsp_covered)
+checks it in every bench run.
 
 Because busy resets to 1 and stays high through the initialization sweep,
 the shard's gate stays open from the reset through the release. busy also
@@ -565,7 +575,8 @@ The logic on each clock is listed in the following table.
 ==================  =======================================================
 Clock               Logic
 ==================  =======================================================
-core_clk            reset_control, clock_control's release counters,
+core_clk            reset_control, clock_control's release counters
+                    and hold_open registers,
                     register_sync's core side, control_registers, the
                     input port registers and the credit input registers
 port clock p        pipe_ingress class queues and credit return,
