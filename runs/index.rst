@@ -22,6 +22,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 08   top, routed                     GDS         -232.0   -3,206    -6.1    0         0      n/r       cb31130
 09   top, grid and repairs           clock tree  -20.9    -27       +9.6    n/a       n/a    n/r       cc145bb
 09   top, routed                     GDS         -124.2   -299      -38.4   0         0      8,216     cc145bb
+10   top, clock-gate enables         clock tree  +17.5    0         +5.0    n/a       n/a    n/r       f7ab6b6
+10   top, routed                     GDS         -44.3    -409      -3.9    0         0      8,228     f7ab6b6
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -34,6 +36,7 @@ after hold repair, and its overflow is from global route with the
 platform's adjustments (global route commit 9200d3a). Its GDS row is on
 extracted wires, and DRC is the router's count. The rows of run 09 are
 read as in run 08; its overflow is from global route before its repair,
-and its area is the final one from the design-share script.
+and its area is the final one from the design-share script. The rows of
+run 10 are read as those of run 09.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -1,0 +1,203 @@
+===========================================
+Run 10: Top Third Pass, Clock-Gate Enables
+===========================================
+
+The top was rebuilt from synthesis to GDS (make views-top, 8 threads,
+detailed route on 12) with the RTL of commit 698a560 and the flow of
+commit f7ab6b6. The shard was not rebuilt; the top reads its routed views
+of run 06 from the netlist database on.
+
+Changes
+=======
+
+Each change answers a miss of run 09.
+
+::
+
+   Change                                           Run 09 miss
+   hold_open register per shard for force_clocks    setup -73.4 ps at the gates of
+   and the release window                           shards 7, 5 and 3
+   Slice gate without the shard's rsp_valid         setup -124.2 ps at shard 4's
+                                                    slice gate
+   Repairs after the tree on the flow's SDC         117 slew pins, worst 0.632 ns
+   (test ports free, untimed)                       at the gates' SE pins
+   Pin-gate clusters at most 50 um across           shard 0's pin 137 ps late,
+                                                    hold -38.4 ps at FF
+   Grid halo 1.08 um beside, 0.9 um below/above     VDD 6.74% in the channel rows
+                                                    between shards 1 and 2
+
+The slice gate's enable no longer carries rsp_valid. The shard's
+registered busy is high in every cycle in which rsp_valid is (rsp_valid
+follows a queue entry, which keeps output_active or the pipeline's active
+term high the cycle before), and busy reaches the slice gate through the
+pin gate's enable. The top asserts this (rsp_covered). The testbench
+passed all 15 runs with the assertion, and with the assertion's
+consequent forced false in a scratch copy it failed at the first
+response (test=locks), so the assertion is seen to fire.
+
+The flow's SDC leaves scan_en and test_mode free. Read after the tree,
+it exposed the scan_en tree to 8,000 flops, which reads -2.2 ns against
+the 1.25 ns clock on run 09's routed top, so the repairs after the tree
+take both ports as false paths. Their nets stay in the slew and
+capacitance repair, and hold on the scan paths is still repaired.
+
+Clock tree trials
+=================
+
+Three changes to the pin gates' feed were tried on run 09's placed
+database before the run, with the tree step alone (scratch runs, 2 to 4
+threads). Shard pin arrivals are at SS on estimated wires, in ps.
+
+::
+
+   Trial                                        After tree    After repair
+   stock clustering (run 09)                    467 to 522    521 to 652
+   pin gates moved to a feed off the shards     508 (shard 0) 142 or 764 to 930
+   pin gates kept out of the wire repair        467 to 522    slew 146 ps at SS
+   clusters at most 50 um across                517 to 538    572 to 669
+   50 um clusters, buffers every 60 um          480 to 514    556 to 643
+
+Moving shard 0's pin gate to the nearest buffers of the ungated tree
+that reach it without crossing a shard gave either the trunk (142 ps,
+360 ps early) or the register tree (764 ps and later); none came near
+the other pins. Keeping the pin gates out of the long-wire repair left
+their CLK pins at up to 146 ps of slew. The 50 um clusters were taken
+into the run. The long-wire repair after the tree still spreads the pins,
+since it adds buffers to the long branches after they were balanced.
+
+Hold repair on the routed database
+==================================
+
+A hold round on run 09's routed database was tried in a scratch copy:
+extraction, repair_timing -hold at both corners, legalization of the new
+cells with every other cell locked, and a detailed route of the touched
+nets. The repair met the 15 ps margin with 82 hold buffers (150 new
+cells, moved at most 3.3 um), but the detailed router, started on the
+routed database in a new session, routed the whole top again: 131,425
+violations at 10% of its first pass, with and without an incremental
+global route. A full route takes about 1.5 hours here, so the round was
+not put into the flow.
+
+Flow
+====
+
+The whole top took 2 hours 33 minutes, 94 minutes of it in detailed
+route. The stage times and the main figures of each stage follow.
+
+::
+
+   Stage            Minutes   Figures
+   synthesis           1.2    34,298 cells, 8,016 flops
+   placement          12.4    with the floorplan and the repairs
+   scan stitch         4.9    37 chains
+   clock tree          7.3    setup +17.5 ps SS, hold +5.0 ps FF (estimated)
+   global route       19.2    no overflow; 661 slew buffers, 92 hold buffers
+   detailed route     93.7    27,651 > 6,250 > 4,866 > 132 > 8 > 0 violations
+   final              10.7    extracted timing, GDS
+   views               2.8    LEF and three Liberty views
+
+After the tree the slice-gate enables no longer miss: setup is +17.5 ps
+at SS on estimated wires (run 09: -20.9 ps). Shard pins arrive between
+537 and 695 ps at SS, so the long-wire repair after the tree still spreads
+them. At global route, before its repair, the worst setup path was the
+request crossbar's load gate of shard 3 (-205.2 ps); the repair reached
++20.2 ps setup and +15.0 ps hold with 17 buffers, 75 resized cells and
+92 hold buffers.
+
+Detailed route used 1,331,596 um of wire (M2 319,779, M3 354,793, M4
+335,276, M5 134,359, M6 161,969 and M7 25,417 um).
+
+Final stage
+===========
+
+On extracted wires the setup misses are now ordinary logic paths, and
+hold at FF misses by a few picoseconds.
+
+::
+
+   Corner   Check      run 09 WNS   run 10 WNS   TNS ps    Failing
+   slow     max        -124.2       -44.3        -408.9         16
+   slow     min         +11.4        +1.6           0.0          0
+   fast     max        +291.9       +280.6          0.0          0
+   fast     min         -38.4        -3.9         -13.6          5
+
+   Corner   Clock pins          Min ps   Mean ps    Max ps  Spread ps
+   slow     registers 7925       719.2     792.4     887.2      168.0
+   slow     shard pins 8         511.5     552.8     631.6      120.0
+   fast     registers 7925       448.5     494.8     569.9      121.4
+
+   Slew violations 87 (run 09: 118), capacitance violations 0
+
+The worst setup path (-44.3 ps) runs from a head register of pipeline
+2's class 1 ingress queue through the request crossbar's arbitration to
+pipeline 6's class 0 queue head (head_target), about 1.1 ns of logic with
+long wires in the crossbar. Global route estimated it with 20 ps to spare.
+The hold misses are crossbar output registers of shards 4 and 6 fed from
+pipeline 0's queue entries, and scan_in[36] (-3.9 ps and less).
+
+The routed top, as the final stage's routing picture reduced to 12
+colours, is runs/pictures/top_routed.png.
+
+Grid study
+==========
+
+The top's grid was studied on copies of this run's tree database, with
+OpenROAD's analyze_power_grid, sign-off's layer resistances, the bump
+points of the floorplan and 1.25 times run 09's sign-off power (240.7 mW:
+each top cell at its sign-off figure, 27.9 mW on each shard). Each shard's
+current enters at one node, which overstates the drop at and around the
+shards. The figures are estimates of that model, in mV at 1.25 times full
+load, and the share limit there is 14.0 mV (2.0%).
+
+::
+
+   Grid                               VDD cell   VSS cell   VDD shard   VSS shard
+   current (12.5 um M8 and M9)        27.1       33.9       36.2        38.7
+   M8 at 12.933 um                    27.1       31.7       36.0        35.4
+   M8 at 8.083 um, M9 at 7.9 um       24.9       28.7       32.9        31.7
+
+   Top cells alone, current grid      12.8        9.6
+   Top cells alone, 8 um grid          7.2        7.7
+
+The worst VSS point of the current grid is u_shard3, as in sign-off, and
+the channel rows between shards 1 and 2 no longer stand out with the new
+halo. The 8 um grid puts a VSS and a VDD strap in both channels between
+the shard rows (its M8 pitch is a sixteenth of the shard rows' 129.33 um
+pitch), which pdngen otherwise fills with repair straps. Those repairs
+failed with PDN-0179 in many standalone sessions on the unchanged grid,
+while the flow's own runs passed, so the current grid's build is fragile.
+The remaining drop lies in the narrow strips between the shards and the
+core's edge (left, at the L's notch and right), which no full M8 strap
+crosses. The grid was not changed in this run.
+
+Function checks
+===============
+
+The bench, coverage and mutants were run on the new RTL before the
+layout (signoff --only, build/signoff/function_s10). The bench passed all
+15 runs, coverage is 99.6% of lines and 99.3% of branches, and the
+mutants check passed at 26 of 30 (bar 26) and 16 of 20 (bar 14), one
+fewer in each draw than in run 09. The two new survivors are in the
+changed lines.
+
+::
+
+   Mutant   Draw      Change                                      Effect
+   20       all       buffer_not_empty inverted in shard 0's      slice clock only
+                      slice request
+   24       all       shard 3's busy stuck at 1 in its pin        pin clock only
+                      enable
+   28       all       a wait-queue slot address bit inverted      as in run 09
+   29       all       retry_set[1] stuck at 1                     as in run 09
+   93       control   !class1_ready stuck at 0 in take_retry      as in run 09
+   99       control   force_clocks stuck at 0 in shard 1's        pin and slice clocks
+                      hold_open                                   only
+   105      control   waiting[11] stuck at 0 in link_waiting      as in run 09
+   109      control   the victim term of class0_victim stuck at 0 as in run 09
+
+Mutants 20, 24 and 99 change only when a clock gate is open. While the
+response buffer holds an entry, the shard's response credit is out, so its
+busy already keeps the slice gate open, and force_clocks only keeps idle
+clocks running. No port shows either, so no bench test was written for
+them. The five survivors in the shard's logic stand from run 09 without
+a better test yet.

@@ -19,7 +19,7 @@ along the north edge, the logic below them, and the pins on the south edge.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 09): the eight shards in an L, the hub along the south
+The routed top (run 10): the eight shards in an L, the hub along the south
 edge, the pipeline ports on the south and west edges, and the crypto
 quarter empty at the north-east.
 
@@ -34,72 +34,67 @@ word, so their flops carry other names than the RTL's registers (run 08).
 The flow change that maps them entry by entry is not made yet, since it
 rebuilds both levels.
 
-The top was rebuilt to GDS in run 09 (flow of commit cc145bb, RTL of
-commit 1df59ac) with new via pitches in its grid, the routed shard's LEF
-from its netlist database on, repair at global route and corrected shift
-constraints. Its detailed route converged to no violation. On extracted
-wires it misses setup at SS on 13 clock-gate enables (worst -124.2 ps, at
-shard 4's slice gate) and hold at FF on 47 inputs of shard 0, whose clock
-pin arrives late behind a long clock wire (worst -38.4 ps). In the top's
-whole sign-off run (run 09) crossings, gatesim, macros and drc now pass
-with the 20 checks that passed before, and size, slack, clocks,
-electrical, ir and levels are open. The run itself ended SIGNOFF FAIL, on
-four pending rows that nothing failed under any more (since removed) and
-on exceptions, which read the shift SDC while it was corrected; the timing
-constraint checks passed when run again on the corrected SDC
-(runs/09_top_second_pass.rst). Each miss stands in `signoff/pending` with
-its figure. The grid's halo was corrected after the run (commit
-21e11b2) and has not been rebuilt. The shard's report script changed in
-run 09 (its clock-tree stage reads it), so the shard's stages from the
-clock tree were run again after the top's sign-off run. Its views and
-final netlist came out byte for byte the same and its timing report
-unchanged (+14.4 ps setup, +13.0 ps hold). Its GDS has the same size and a
-new timestamp in its header, which the top's final stage reads, so that
-stage runs again at the next `make`.
+The top was rebuilt from synthesis to GDS in run 10 (RTL of commit
+698a560, flow of commit f7ab6b6). Each shard's clock gates now take
+force_clocks and the release window from a register beside them, and the
+slice gates no longer wait for the shard's late rsp_valid, which the
+shard's busy already covers (asserted as rsp_covered). The repairs after
+the tree see the test_mode net, the pin gates are clustered within 50 um,
+and the grid's halo is the corrected one. On extracted wires setup misses
+by 44.3 ps at SS on 16 logic paths through the request crossbar, and hold
+by 3.9 ps at FF on 5 endpoints (run 09: -124.2 ps and -38.4 ps).
+
+In the top's whole sign-off run (run 10) ir now misses only on VDD, by
+0.09 points (1.69% against 1.6%), and size, slack, clocks and electrical
+stay open with smaller figures, except size, which rose to 30,538 cells
+with the request crossbar's mapping. Each miss stands in
+`signoff/pending` with its figure, and runs/10_top_third_pass.rst gives
+the run. RTL freeze waits for the setup and size misses, which may still
+call for RTL changes, and for the grid, which may widen the strips
+between the shards and the core's edge and so move the outline.
 
 Of the project's own checks on the top's final netlist, the scan shift
 through every chain, the design share and the power ratios pass (idle
-4.8%, quarter 33.9%), and flat timing and IR drop fail (run 09). The last
-RTL change (a pin gate and a slice gate for each shard, commit 1df59ac) has
-been through the bench, mutants, coverage and the four-state check. Each
-figure names the run or commit it comes from.
+5.2%, quarter 34.1%), and flat timing and IR drop fail (run 10). The RTL
+of run 10 passes the bench, coverage and the mutants check (26 of 30 and
+16 of 20). Each figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 09 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 09 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | 11 of 11; 27 of 30, 17 of 20; 99.6% lines, 99.3% branches | run 09 (RTL of commit 1df59ac, bench of commit 191bcd4) | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 10 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 10 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 16 of 20; 99.6% lines, 99.3% branches | run 10 (RTL of commit 698a560) | met |
 | Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,804 synthesized, 26,788 final | run 06 | met |
-| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,040 synthesized; 50,332 final | size check, run 09 (netlist of run 07) | open |
+| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized; 50,704 final | size check, run 10 | open |
 | Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 06 | met |
 | Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
 | Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | -20.9 ps, 2 slice-gate enables (estimated wires) | run 09 | open |
-| Top hold slack after the clock tree, FF | 0 ps | +9.6 ps at FF, +34.1 ps at SS, 1,725 HB cells (estimated wires) | run 09 | met at that stage |
-| Top global route | no overflow | none, in 398 s, then repair on its parasitics | run 09 | met |
-| Top detailed route | no violation | none, 1 h 36 min on 12 threads | run 09 | met |
-| Top setup slack at SS, extracted | 0 ps | -124.2 ps, 13 clock-gate enables | run 09 | open |
-| Top hold slack at FF, extracted | 0 ps | -38.4 ps, 47 inputs of shard 0 | run 09 | open |
-| Top slew and capacitance | Liberty and SDC limits | 117 slew pins at SS (worst at the clock gates' SE pins), no capacitance violation | sign-off, run 09 | open |
+| Top setup slack after the clock tree, SS | 0 ps | +17.5 ps (estimated wires) | run 10 | met at that stage |
+| Top hold slack after the clock tree, FF | 0 ps | +5.0 ps at FF, +32.1 ps at SS (estimated wires) | run 10 | met at that stage |
+| Top global route | no overflow | none, then repair on its parasitics (19 minutes in all) | run 10 | met |
+| Top detailed route | no violation | none, 1 h 34 min on 12 threads | run 10 | met |
+| Top setup slack at SS, extracted | 0 ps | -44.3 ps, 16 paths through the request crossbar | run 10 | open |
+| Top hold slack at FF, extracted | 0 ps | -3.9 ps, 5 endpoints | run 10 | open |
+| Top slew and capacitance | Liberty and SDC limits | 87 slew pins at SS (worst 0.426 ns at a long-wire buffer), 1 capacitance pin | sign-off, run 10 | open |
 | Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open (with the recheck of the timing constraint checks) | run 09 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
-| Idle standard-cell power | at most 15% of full load | 4.8% of 62.7 mW | power ratio on both final netlists, run 09 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 33.9% | power ratio on both final netlists, run 09 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 9.54% VDD, 3.84% VSS; sum 9.81% VDD, 4.16% VSS | IR drop own check, run 09 | open |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.8% (both final) | design share, run 09 | met |
-| Scan shift, top final netlist | every chain shifts | 37 chains, 44,770 bits, none wrong | scan shift, run 09 | met |
+| Idle standard-cell power | at most 15% of full load | 5.2% of 62.7 mW | power ratio on both final netlists, run 10 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.1% | power ratio on both final netlists, run 10 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 3.37% VDD, 3.86% VSS; sum 3.63% VDD, 4.18% VSS | IR drop own check, run 10 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.9% (both final) | design share, run 10 | met |
+| Scan shift, top final netlist | every chain shifts | 37 chains, 44,836 bits, none wrong | scan shift, run 10 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 09). Sign-off's own drop at full load is
-6.74% on VDD, in the channel rows between shards 1 and 2, and 4.43% on
-VSS (run 09).
+netlist in all eight places (run 10). Sign-off's own drop at full load is
+1.69% on VDD, in the channel between shards 1 and 2, and within the top's
+1.6% share on VSS (run 10).
 
 ## Tools
 
