@@ -201,3 +201,136 @@ busy already keeps the slice gate open, and force_clocks only keeps idle
 clocks running. No port shows either, so no bench test was written for
 them. The five survivors in the shard's logic stand from run 09 without
 a better test yet.
+
+Synthesized size
+================
+
+The synthesized top has 30,538 cells, buffers and ties aside, against
+30,000 (run 07: 30,040). Almost all of the growth is in the request
+crossbar (491 cells), whose RTL did not change: its multiplexers mapped to
+AO22 and AND2 cells where run 07 had AO222 and AO221 cells. Trial
+syntheses with either of this run's two RTL changes alone gave 30,257 and
+30,285 cells, so the crossbar's mapping moves by about 250 cells with
+edits elsewhere in the RTL, and the count alone does not judge an RTL
+change. The floorplan generator sizes the die from the synthesized area,
+so the die grew by 0.54 um in height, to 492.48 x 487.62 um (240,143 um2
+for the bounding box, against 239,877 um2 before).
+
+Own checks
+==========
+
+Every own check ran on the top's final netlist and database. The
+scripts did not change in this run, so their fault targets were not run
+again.
+
+::
+
+   Check         Result   Figure
+   scan shift    pass     37 chains, 44,836 bits compared, none wrong
+   design share  pass     top 1.9% SLVT, 48.2% utilization; shard 0.7% SLVT
+   power ratio   pass     idle 5.2%, quarter 34.1% of 62.7 mW full load
+   flat timing   fail     setup -44.3 ps at SS (16), hold -3.9 ps at FF (5)
+   IR drop       fail     top VDD 3.37%, VSS 3.86% at 1.25 times full load
+                          against 2.0%; shard 0.26% and 0.32%
+
+Flat timing now finds exactly the misses of the top's sign-off run. No
+path that crosses into a shard misses hold any more (run 09: 309 such
+endpoints into shard 0), and the shard pins arrive between 569 and 689
+ps at SS.
+
+Sign-off
+========
+
+The views were written one corner a session (make views-top), and
+signoff ran on the routed top with --record (8 jobs, 69 minutes, 68 of
+them in drc). The run ended SIGNOFF OPEN: 24 checks pass, and size, ir,
+slack, clocks, electrical and levels are open, each on its pending row.
+
+::
+
+   Check        Run 09   Run 10   Figure, run 10
+   lock         pass     pass
+   rebuilt      pass     pass     bump sources equal the floorplan's
+   structure    pass     pass
+   placement    pass     pass
+   design       pass     pass
+   grid         pass     pass
+   crossings    pass     pass
+   equiv        pass     pass
+   rtl          pass     pass
+   bench        pass     pass
+   coverage     pass     pass     99.6% lines, 99.3% branches
+   mutants      pass     pass     26 of 30, 16 of 20
+   gatesim      pass     pass
+   macros       pass     pass
+   routing      pass     pass
+   power        pass     pass     see below
+   lvs          pass     pass
+   drc          pass     pass     490 of 2,450 windows; 120,258 markers in
+                                  20 rules that stock blocks break too
+   corners      pass     pass
+   parasitics   pass     pass
+   goals        pass     pass
+   sdc          pass     pass
+   constrained  pass     pass
+   exceptions   pass     pass
+   size         open     open     30,538 synthesized cells against 30,000
+   slack        open     open     setup -44.3 ps at SS (16), hold -3.9 ps
+                                  at FF (5) and -3.1 ps at TT (2), both modes
+   clocks       open     open     port skew 73.2 ps at SS on one port
+                                  register against 62.5; clock slew 69.7 ps
+                                  at TT on 15 pins against 60
+   electrical   open     open     87 slew pins at SS, worst 0.426 ns at a
+                                  long-wire buffer; 1 capacitance pin
+   ir           open     open     see below
+   levels       open     open     the shard's own run had not judged its
+                                  current GDS
+
+The run counted no power in the shards. A hardened block counts with its
+own sign-off run's power, and only while that run has judged the block's
+current GDS. The shard's GDS was written again in run 09, with a new
+header timestamp and no other change, after its last whole run (run 06),
+so this run's power (14.2 mW, the top's cells alone) and its drop (VDD
+1.69%, VSS within the 1.6% share) leave out the shards, and runs/
+signoff.csv holds that power figure. The shard's whole run and the top's
+power, ir and levels checks were then run again (below).
+
+Next
+====
+
+- Estimates against extraction: global route read the crossbar paths at
+  +20 ps and extraction at -44.3 ps, and 87 long-wire buffers see more
+  slew than estimated. Either larger margins for the repair at global
+  route, or a repair on extracted wires whose detailed route keeps the
+  routed nets (a new session's router rerouted them all).
+- The shard pins: the long-wire repair after the tree still spreads them
+  by 120 ps at SS. Balance them after that repair, against the registers'
+  mean less the shard's own insertion delay.
+- The grid: the 8 um M8 and M9 mesh of the grid study, and a feed for the
+  strips between the shards and the core's edge, which may widen them.
+- Size: the request crossbar's mapping, by synthesis settings for that
+  module.
+- The outline: the floorplan derives it from the synthesized area, so it
+  moves with synthesis. It should be fixed before RTL freeze.
+
+The shard's whole run on its current GDS (same command, --record) ended
+SIGNOFF OPEN as in run 06: 26 checks pass, and rtl is open on the same
+967 registers and 336 SRAM inputs, with one output (rsp_data[62])
+differing as well. The top's power, ir and levels checks were then run
+again (--only, build/signoff/power_ir_s10).
+
+::
+
+   Figure                  Whole run   Recheck
+   power                   14.2 mW     192.6 mW, each shard 22.3 mW
+   VDD drop, worst         1.69%       4.13%, 28.9 mV at u_shard6
+   VSS drop, worst         within      4.42%, 30.9 mV at u_shard3
+   levels                  open        open (the shard's run is OPEN)
+
+Against run 09 (VDD 6.74% in the channel rows between shards 1 and 2, VSS
+4.43% at u_shard3) the halo took away the channel's drop. What remains is
+the drop to the shards' centres, where each shard's current is put at
+one node, and it matches the grid study's model at full load (29.0 and
+31.0 mV). The grid study's 8 um mesh would give about 26 and 25 mV there,
+still above the 11.2 mV share. runs/signoff.csv keeps the whole run's
+figures, with the power of the top's cells alone.

@@ -28,7 +28,7 @@ quarter empty at the north-east.
 The design is not signed off, and RTL freeze has not been declared. The
 shard is routed, meets setup and hold at extracted parasitics, and its
 whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
-(run 06). The cause of that mismatch is known: synthesis maps the
+(run 06, and again in run 10 on its GDS as rewritten in run 09). The cause of that mismatch is known: synthesis maps the
 transaction table's and wait queues' arrays as memories of eight entries a
 word, so their flops carry other names than the RTL's registers (run 08).
 The flow change that maps them entry by entry is not made yet, since it
@@ -44,10 +44,15 @@ and the grid's halo is the corrected one. On extracted wires setup misses
 by 44.3 ps at SS on 16 logic paths through the request crossbar, and hold
 by 3.9 ps at FF on 5 endpoints (run 09: -124.2 ps and -38.4 ps).
 
-In the top's whole sign-off run (run 10) ir now misses only on VDD, by
-0.09 points (1.69% against 1.6%), and size, slack, clocks and electrical
-stay open with smaller figures, except size, which rose to 30,538 cells
-with the request crossbar's mapping. Each miss stands in
+In the top's whole sign-off run (run 10) 24 checks pass, and size,
+slack, clocks, electrical, ir and levels stay open. Slack, clocks and
+electrical are open on smaller figures than in run 09, and size rose to
+30,538 cells with the request crossbar's mapping. That run counted no
+power in the shards, because the shard's own sign-off run was older than
+its GDS. After the shard's whole run on its current GDS, the top's power
+and drop checks were run again: 192.6 mW, and a drop of 4.13% on VDD at
+shard 6 and 4.42% on VSS at shard 3 against the top's 1.6% share. The
+channel rows' VDD drop of run 09 is gone. Each miss stands in
 `signoff/pending` with its figure, and runs/10_top_third_pass.rst gives
 the run. RTL freeze waits for the setup and size misses, which may still
 call for RTL changes, and for the grid, which may widen the strips
@@ -80,8 +85,8 @@ of run 10 passes the bench, coverage and the mutants check (26 of 30 and
 | Top setup slack at SS, extracted | 0 ps | -44.3 ps, 16 paths through the request crossbar | run 10 | open |
 | Top hold slack at FF, extracted | 0 ps | -3.9 ps, 5 endpoints | run 10 | open |
 | Top slew and capacitance | Liberty and SDC limits | 87 slew pins at SS (worst 0.426 ns at a long-wire buffer), 1 capacitance pin | sign-off, run 10 | open |
-| Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open (with the recheck of the timing constraint checks) | run 09 | open |
-| Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.08 um, 239,877 um2 | run 07 | not frozen |
+| Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open | run 10 | open |
+| Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 (the floorplan derives the height from the synthesized area) | run 10 | not frozen |
 | Idle standard-cell power | at most 15% of full load | 5.2% of 62.7 mW | power ratio on both final netlists, run 10 | met |
 | Quarter-load standard-cell power | at most 40% of full load | 34.1% | power ratio on both final netlists, run 10 | met |
 | Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 3.37% VDD, 3.86% VSS; sum 3.63% VDD, 4.18% VSS | IR drop own check, run 10 | open |
@@ -92,9 +97,7 @@ Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 10). Sign-off's own drop at full load is
-1.69% on VDD, in the channel between shards 1 and 2, and within the top's
-1.6% share on VSS (run 10).
+netlist in all eight places (run 10).
 
 ## Tools
 
