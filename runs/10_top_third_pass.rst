@@ -31,7 +31,7 @@ registered busy is high in every cycle in which rsp_valid is (rsp_valid
 follows a queue entry, which keeps output_active or the pipeline's active
 term high the cycle before), and busy reaches the slice gate through the
 pin gate's enable. The top asserts this (rsp_covered). The testbench
-passed all 15 runs with the assertion, and with the assertion's
+passed with the assertion, and with the assertion's
 consequent forced false in a scratch copy it failed at the first
 response (test=locks), so the assertion is seen to fire.
 
@@ -44,7 +44,7 @@ capacitance repair, and hold on the scan paths is still repaired.
 Clock tree trials
 =================
 
-Three changes to the pin gates' feed were tried on run 09's placed
+Four changes to the pin gates' feed were tried on run 09's placed
 database before the run, with the tree step alone (scratch runs, 2 to 4
 threads). Shard pin arrivals are at SS on estimated wires, in ps.
 
@@ -52,8 +52,10 @@ threads). Shard pin arrivals are at SS on estimated wires, in ps.
 
    Trial                                        After tree    After repair
    stock clustering (run 09)                    467 to 522    521 to 652
-   pin gates moved to a feed off the shards     508 (shard 0) 142 or 764 to 930
-   pin gates kept out of the wire repair        467 to 522    slew 146 ps at SS
+   shard 0's gate moved to another feed         142, or 764
+                                                to 930 (shard 0)
+   pin gates kept out of the wire repair        467 to 522    CLK slew up to
+                                                              146 ps at SS
    clusters at most 50 um across                517 to 538    572 to 669
    50 um clusters, buffers every 60 um          480 to 514    556 to 643
 
@@ -132,8 +134,9 @@ The worst setup path (-44.3 ps) runs from a head register of pipeline
 2's class 1 ingress queue through the request crossbar's arbitration to
 pipeline 6's class 0 queue head (head_target), about 1.1 ns of logic with
 long wires in the crossbar. Global route estimated it with 20 ps to spare.
-The hold misses are crossbar output registers of shards 4 and 6 fed from
-pipeline 0's queue entries, and scan_in[36] (-3.9 ps and less).
+The hold misses start at pipeline 0's queue entries and end at an SI pin
+of pipeline 1's queue head and at crossbar output registers of shards 4
+and 6 (-3.9 ps and less).
 
 The routed top, as the final stage's routing picture reduced to 12
 colours, is runs/pictures/top_routed.png.
@@ -174,8 +177,8 @@ Function checks
 ===============
 
 The bench, coverage and mutants were run on the new RTL before the
-layout (signoff --only, build/signoff/function_s10). The bench passed all
-15 runs, coverage is 99.6% of lines and 99.3% of branches, and the
+layout (signoff --only, build/signoff/function_s10). The bench passed,
+coverage is 99.6% of lines and 99.3% of branches, and the
 mutants check passed at 26 of 30 (bar 26) and 16 of 20 (bar 14), one
 fewer in each draw than in run 09. The two new survivors are in the
 changed lines.
