@@ -171,7 +171,14 @@ failed with PDN-0179 in many standalone sessions on the unchanged grid,
 while the flow's own runs passed, so the current grid's build is fragile.
 The remaining drop lies in the narrow strips between the shards and the
 core's edge (left, at the L's notch and right), which no full M8 strap
-crosses. The grid was not changed in this run.
+crosses. The grid was not changed in this run. The 8 um grid differs from
+flow/hubnerite_dir/pdn.tcl in its two mesh lines, and moves the bump
+points by up to 3.9 um onto the new M9 straps:
+
+::
+
+   add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.35 -pitch 8.083 -offset 4.156
+   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.35 -pitch 7.9   -offset 7.0
 
 Function checks
 ===============
