@@ -28,9 +28,10 @@ quarter empty at the north-east.
 The design is not signed off, and RTL freeze has not been declared. The
 shard is routed, meets setup and hold at extracted parasitics, and its
 whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
-(run 06, and again in run 10 on its GDS as rewritten in run 09). The cause of that mismatch is known: synthesis maps the
-transaction table's and wait queues' arrays as memories of eight entries a
-word, so their flops carry other names than the RTL's registers (run 08).
+(run 06, and again in run 10 on its GDS as rewritten in run 09). The
+cause of that mismatch is known: synthesis maps the transaction table's
+and wait queues' arrays as memories of eight entries a word, so their
+flops carry other names than the RTL's registers (run 08).
 The flow change that maps them entry by entry is not made yet, since it
 rebuilds both levels.
 
