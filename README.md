@@ -63,7 +63,7 @@ Of the project's own checks on the top's final netlist, the scan shift
 through every chain, the design share and the power ratios pass (idle
 5.2%, quarter 34.1%), and flat timing and IR drop fail (run 10). The RTL
 of run 10 passes the bench, coverage and the mutants check (26 of 30 and
-16 of 20). Each figure names the run or commit it comes from.
+16 of 20), and the four-state check in CI (commit 8c07f93). Each figure names the run or commit it comes from.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -77,7 +77,7 @@ of run 10 passes the bench, coverage and the mutants check (26 of 30 and
 | Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
-| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08 | open |
+| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08, again in run 10 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
 | Top setup slack after the clock tree, SS | 0 ps | +17.5 ps (estimated wires) | run 10 | met at that stage |
 | Top hold slack after the clock tree, FF | 0 ps | +5.0 ps at FF, +32.1 ps at SS (estimated wires) | run 10 | met at that stage |
