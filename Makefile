@@ -42,20 +42,23 @@ clean:
 # Sign-off
 # ---------------------------------------------------------------------------
 # Both levels from RTL to GDS, the sign-off command on the shard and then on
-# the top, and the project's own checks. Every step runs, and the target
-# fails at the end if any of them failed. SIGNOFF_FLAGS can add --record.
+# the top, and the project's own checks. The shard is built first; then
+# its sign-off runs beside the top's build, and the top's sign-off beside
+# the own checks (scripts/run_lanes.sh). Every step runs, each logs to
+# build/signoff_steps/STEP.log, and the target fails at the end if any of
+# them failed. SIGNOFF_FLAGS can add --record, SIGNOFF_JOBS sets the sign-off
+# command's jobs.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := signoff-shard signoff-top four-state scan-shift-shard scan-shift-top \
-                 flat-timing design-share power-ratio ir-drop \
+SIGNOFF_LOGS  := build/signoff_steps
+SIGNOFF_OWN   := four-state scan-shift-shard scan-shift-top flat-timing design-share power-ratio ir-drop \
                  scan-shift-top-fault flat-timing-fault design-share-fault power-ratio-fault ir-drop-fault
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	@status=0; \
+	scripts/run_lanes.sh $(SIGNOFF_LOGS) "views-shard" || status=1; \
+	scripts/run_lanes.sh $(SIGNOFF_LOGS) "signoff-shard" "views-top" || status=1; \
+	scripts/run_lanes.sh $(SIGNOFF_LOGS) "signoff-top" "$(SIGNOFF_OWN)" || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # ---------------------------------------------------------------------------

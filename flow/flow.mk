@@ -204,4 +204,4 @@ scan-shift-shard: final-shard
 	scripts/scan_shift_fault.sh $(SHARD_RESULTS)/6_final.v
 
 signoff-shard: views-shard
-	$(SIGNOFF) run signoff/hubnerite_shard.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hubnerite_shard.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

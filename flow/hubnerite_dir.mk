@@ -169,11 +169,18 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
 # when at most TOP_GRT_OVERFLOW gcells are over.
 TOP_GRT_OVERFLOW      = 400
 TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The repair at global route works to wider margins than the stages before
+# it, since extraction read the routed top worse than the global route's
+# estimate (runs/10): the crossbar paths that global route repaired to
+# +20 ps read -44.3 ps at SS (a gap of 64 ps), the hold endpoints repaired
+# to +15 ps read -3.9 ps at FF (19 ps), and 87 slew pins at long-wire
+# buffers read up to 0.426 ns against 0.32 ns (margins in ps and percent).
+TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=30 SLEW_MARGIN=35 CAP_MARGIN=25
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
-                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=0 \
+                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=0 $(TOP_GRT_MARGINS) \
                             GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGUMENTS)")
 
 # Detailed route on those guides, and filler cells. It runs alone, on a
@@ -255,7 +262,7 @@ views-top: final-top
 	@$(call top_stage,views_final)
 
 signoff-top: views-top
-	$(SIGNOFF) run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 early-top:
 	signoff run signoff/hubnerite_dir.toml --early \

@@ -11,6 +11,8 @@ OPENROAD   ?= openroad
 # placer and router give other results at another count, and the thread
 # count joins every stage key.
 override NUM_CORES := 8
+# The sign-off command's jobs, which do not change its results
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
 # Tool versions join every stage key
 FLOW_TOOL_VERSIONS := $(shell yosys -V 2>/dev/null | tr -d '\n'); $(shell $(OPENROAD) -version 2>/dev/null | tr -d '\n')

@@ -84,8 +84,8 @@ export POST_SYNTH_TCL = $(TOP_FLOW_DIR)/scan_flops.tcl
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# The outline comes from floorplan.py, which derives it from the shard view
-# and the synthesized area.
+# The outline comes from floorplan.py, which holds it fixed and checks
+# that the shard view and the synthesized area fit it.
 FLOORPLAN_DIR ?= $(PROJECT_DIR)/build/hubnerite_dir/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
 
@@ -124,8 +124,16 @@ export STITCH_CHAINS          = 32:core_clk 33:core_clk 34:core_clk 35:core_clk 
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree builder puts the eight pin gates, whose loads are the shards, on
+# a tree of their own, and by default clusters them over any distance: one
+# leaf fed the gates of shards 0, 4 and 5 over 70 to 120 um wires, and the
+# long-wire repair after the tree then made shard 0's pin 130 ps later than
+# the others. With clusters at most 50 um across, the same placement gave
+# pins within 22 ps of each other from the tree (runs/10).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                                -macro_clustering_max_diameter 50
 
 # Margins in ps. Hold inside a shard reads a few ps worse in flat timing
 # than alone, and the top's paths into the shards carry that too.

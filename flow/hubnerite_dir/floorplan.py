@@ -29,6 +29,12 @@ PORT_UTIL      = 0.40     # target utilization of the port tier
 CENTRE_UTIL    = 0.22     # target utilization of the centre tier, for its wires
 CENTRE_SHARE   = 0.50     # centre tier width over core width, at most
 
+# The outline is fixed for chip integration: bounding box of the L in um.
+# The rules above give the least die that the design needs, and a design
+# that no longer fits the fixed outline stops the floorplan. Height that
+# the design does not need stays in the north strip.
+FIXED_DIE      = (492.48, 487.62)
+
 SHARD_MASTER   = "hubnerite_shard"
 PIPELINES      = 8
 
@@ -192,6 +198,12 @@ def derive_outline(shard_width, shard_height, areas):
     quarter_floor = rows[0] + shard_height + QUARTER_GAP
     if die_height / 2 < quarter_floor:
         die_height = snap_up(2 * quarter_floor, 2 * ROW_HEIGHT)
+    if abs(die_width - FIXED_DIE[0]) > 1e-6:
+        stop(f"the shards need a die {die_width:.3f} um wide, the fixed outline is {FIXED_DIE[0]:g} um")
+    if die_height > FIXED_DIE[1] + 1e-6:
+        stop(f"the design needs a die {die_height:.3f} um high, the fixed outline is {FIXED_DIE[1]:g} um")
+    print(f"hubnerite_dir outline: the design needs {die_height:.3f} um of the fixed {FIXED_DIE[1]:g} um height")
+    die_height = FIXED_DIE[1]
 
     slots = [(columns[0], rows[0]), (columns[1], rows[0]), (columns[2], rows[0]), (columns[3], rows[0]),
              (columns[0], rows[1]), (columns[1], rows[1]), (columns[0], rows[2]), (columns[1], rows[2])]

@@ -45,17 +45,3 @@ puts "pre_cts: $moved shard pin gates placed at their shards' clock pins"
 # The platform estimates clock wires at the average of M2 to M7. The trunk
 # runs on the upper layers, and M5 is closest to its real resistance.
 set_wire_rc -clock -layer M5
-
-# ---------------------------------------------------------------------------
-# Pin gate clusters
-# ---------------------------------------------------------------------------
-# The tree builder puts the eight pin gates, whose loads are the shards, on
-# a tree of their own, and by default clusters them over any distance: in
-# run 09 one leaf fed the gates of shards 0, 4 and 5 over 70 to 120 um
-# wires, and the long-wire repair after the tree then made shard 0's pin
-# 130 ps later than the others (652 against 521 ps at SS, estimated). With
-# clusters at most 50 um across, the same placement gave pins within 22 ps
-# of each other from the tree and within 97 ps after the repair. ORFS reads
-# CTS_ARGS after this hook.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -macro_clustering_max_diameter 50"
-puts "pre_cts: tree arguments $::env(CTS_ARGS)"
