@@ -16,12 +16,11 @@ facing the eight packet pipelines and the register port on its west edge.
 The port budgets of section 2.2 assume that each pipeline's port logic
 sits one channel south of its pins.
 
-The outline is written by the top's floorplan script from the netlist and
-is fixed at RTL freeze. It never grows after that. The current outline,
-which is not yet frozen, has a bounding box of 492.48 x 487.08 um
-(239,877 um2) and corners at (0, 0), (492.48, 0), (492.48, 243.54),
-(246.24, 243.54), (246.24, 487.08) and (0, 487.08) um, leaving the
-quarter from (246.24, 243.54) to (492.48, 487.08) um to the crypto engine
+The outline is fixed. It never grows. It has a bounding box of
+492.48 x 487.62 um (240,143 um2) and corners at (0, 0), (492.48, 0),
+(492.48, 243.81), (246.24, 243.81), (246.24, 487.62) and (0, 487.62) um,
+leaving the quarter from (246.24, 243.81) to (492.48, 487.62) um to the
+crypto engine
 (design specification, section 11.1). The block uses every layer from M1 to M9 over its outline,
 with signals up to M7 and power on M8 and M9, so the chip routes no signal
 across it.

@@ -744,19 +744,20 @@ about 2,000 flops long and one load takes about 20 us (estimate).
 
 The top's die is the bounding box of an L. Its north-east quarter belongs
 to the chip's crypto engine and is closed to cells, routing and the power
-grid on every layer. The outline is written by the top's floorplan script
-from the netlist and is fixed at RTL freeze.
+grid on every layer. The outline was derived by the top's floorplan script
+from the netlist and is fixed at RTL freeze. The script now holds it fixed
+and stops when the shard or the synthesized area no longer fits it.
 
 With the placed shard's outline of 111.24 x 118.53 um and channels of
 10.8 um, the west arm is 2 x 111.24 + 10.8 = 233 um wide and
 3 x 118.53 + 2 x 10.8 = 377 um tall. The hub strip along the south edge
-holds a port tier of 10.8 um under the pins and a centre tier of 89.1 um.
+holds a port tier of 10.8 um under the pins and a centre tier of 89.64 um.
 The centre tier is sized for 22% utilization, because the crossbars' buses
 meet there: sized for its cells alone (45%, 43.74 um), the tier left 21,207
 gcells of overflow in the top's global route (run 07). The die is
-492.48 x 487.08 um, a bounding box of 239,877 um2 and an L of 179,908 um2,
-with the crypto engine's quarter from (246.24, 243.54) to
-(492.48, 487.08) um. The shard columns start on multiples of 0.432 um, the
+492.48 x 487.62 um, a bounding box of 240,143 um2 and an L of 180,107 um2,
+with the crypto engine's quarter from (246.24, 243.81) to
+(492.48, 487.62) um. The shard columns start on multiples of 0.432 um, the
 least common multiple of the site width and the M5 pitch, so that the
 shards' M5 pins fall on the top's tracks. The south-east arm holds two
 shards side by side.
@@ -833,8 +834,11 @@ straps. The SRAMs' M4 supply bars are joined to the M5 straps that cross
 them. The M5 pitch is half the platform's, because the rails between the
 straps set the drop.
 
-The top's grid is planned as a mesh on M8 and M9, fed from bumps on a 50 um
-grid over the L, with VDD and VSS alternating. It reaches each shard's M6
+The top's grid is a mesh on M8 and M9, fed from bumps on a 50 um grid over
+the L, with VDD and VSS alternating. Its straps are 1.6 um wide, with VDD
+and VSS 2.35 um apart. The M8 pitch of 8.083 um is a sixteenth of the shard
+rows' 129.33 um pitch, so that a strap of each net runs in every channel
+between the shard rows, and M9 runs at a 7.9 um pitch. It reaches each shard's M6
 pins through stacked vias, which use M7 landing pads over the shards. In
 the hub strip and along the west edge the top's own cells use the same M1
 and M2 rails and M5 and M6 straps as the shard, tied up to the mesh.
