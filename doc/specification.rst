@@ -1076,7 +1076,8 @@ test=reset_reg       register port reset with an access in
                      flight, and a read in the first cycle after
                      the release
 test=queues          every wait slot and table entry of each
-                     shard, each entry drained alone, the
+                     shard, each entry drained alone, waiters
+                     in rising and falling line order, the
                      request crossbar's round robin, an install
                      after a double error and CLEAR_WAY
 test=locks           on shards 0 and 5: responses that echo tags
@@ -1087,14 +1088,19 @@ test=locks           on shards 0 and 5: responses that echo tags
                      RELEASE when new messages take the freed
                      way, an eviction in each of the 16 table
                      entries, and the victim from every pointer
-                     position with 0 to 7 ways locked
+                     position with 0 to 7 ways locked; the
+                     eviction in each entry on every shard
 ===================  ===========================================  =========
 
 Every run also checks pipe_rsp_data in every cycle. test=ecc also sends
 two corrected hits back to back, so that the second passes through the
-retry register. The sign-off command's mutants check catches 27 of 30
-mutants in its full draw and 17 of 20 in control logic, and the runs cover
-97.4% of the RTL's lines and 97.6% of its branches (run record 03). The
+retry register, on every shard: with both lines owned elsewhere, so that
+the retried message must recall its owner, and with a stray
+acknowledgement to the retried set 2 to 5 cycles behind, which must be
+answered after the retried hit (section 5). The sign-off command's mutants
+check catches 27 of 30 mutants in its full draw and 19 of 20 in control
+logic, and the runs cover 99.6% of the RTL's lines and 99.3% of its
+branches (run record 11). The
 shard's own configuration draws its mutants from the shard's modules alone
 and catches 26 of 30 and 17 of 20 (run record 06). Its survivors keep busy
 high, which only holds the shard's clock gate open, or leave a field

@@ -385,6 +385,92 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Two corrected reads back to back, both needing a recall
+  // ---------------------------------------------------------------------------
+  // As above, but each line is acquired by a pipeline that does not own it.
+  // The retried message reads its own set again, so it must find the owner
+  // and recall the line. The retry's set is 0x00 or 0xFF, so that its read
+  // address has every bit low or every bit high.
+  task automatic ecc_retry_with_recalls(int shard, int retry_set);
+    int          held_set       = retry_set ^ 8'h80;
+    logic [31:0] lines[2];
+    int          owners[2]      = '{1, 2};
+    int          requesters[2]  = '{3, 4};
+    int          ids[2];
+    int          recalls_before[2];
+
+    snapshot_errors(shard);
+    lines[0] = make_line(fresh_tag(), shard, held_set);
+    lines[1] = make_line(fresh_tag(), shard, retry_set);
+    inject(shard, held_set, 0, 6 + shard, 0, 0, 0);
+    expect_acquire(owners[0], lines[0]);
+    inject(shard, retry_set, 0, 14 + shard, 0, 0, 0);
+    expect_acquire(owners[1], lines[1]);
+    cycles(30);
+
+    foreach (lines[index]) begin
+      recalls_before[index] = pipe[owners[index]].recalls;
+      ids[index] = acquire(requesters[index], lines[index]);
+    end
+    foreach (lines[index])
+      wait_answer(requesters[index], ids[index]);
+    wait_quiet();
+
+    foreach (lines[index]) begin
+      if (pipe[owners[index]].recalls != recalls_before[index] + 1)
+        bench_fail($sformatf("shard %0d set %0d: corrected read recalled line %08h %0d times, expected once",
+                             shard, line_set(lines[index]), lines[index],
+                             pipe[owners[index]].recalls - recalls_before[index]));
+      if (!pipe[requesters[index]].pending[ids[index]] &&
+          pipe[requesters[index]].last_response[ids[index]][63:60] != RSP_GRANT)
+        bench_fail($sformatf("shard %0d set %0d: corrected read got %s", shard, line_set(lines[index]),
+                             describe_response(pipe[requesters[index]].last_response[ids[index]])));
+      if (ledger.holder_of(lines[index]) != requesters[index])
+        bench_fail($sformatf("shard %0d: line %08h ends with pipeline %0d, expected %0d", shard,
+                             lines[index], ledger.holder_of(lines[index]), requesters[index]));
+    end
+    expect_errors(shard, SHARD_CORRECTED_COUNT, 2, "CORRECTED_COUNT after two recalling reads back to back");
+    release_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // An acknowledgement behind a retried read of its set
+  // ---------------------------------------------------------------------------
+  // One pipeline sends two corrected hits in consecutive cycles, so that the
+  // second waits in the retry register, and then a stray acknowledgement for
+  // the second one's set, 2 to 5 cycles after the first hit. The
+  // acknowledgement reaches Issue while the retry register holds the message
+  // of its set, so it must stall and be answered after the message.
+  task automatic ecc_retry_then_acknowledgement(int shard, int retry_set, int ack_delay);
+    int          p        = 1;
+    int          held_set = retry_set ^ 8'h80;
+    logic [31:0] first    = make_line(fresh_tag(), shard, held_set);
+    logic [31:0] second   = make_line(fresh_tag(), shard, retry_set);
+    int          second_id;
+    int          ack_id;
+
+    inject(shard, held_set, 0, 4 + shard, 0, 0, 0);
+    expect_acquire(p, first);
+    inject(shard, retry_set, 0, 13 + shard, 0, 0, 0);
+    expect_acquire(p, second);
+    cycles(30);
+
+    void'(acquire(p, first));
+    second_id = acquire(p, second);
+    ack_id    = send_raw(p, OP_ACK_CLEAN, 1, make_line(fresh_tag(), shard, retry_set),
+                         CODE_UNEXPECTED_ACK, ack_delay);
+    wait_answer(p, second_id);
+    wait_answer(p, ack_id);
+    wait_quiet();
+    if (!pipe[p].pending[second_id] && !pipe[p].pending[ack_id] &&
+        pipe[p].response_edge[ack_id] <= pipe[p].response_edge[second_id])
+      bench_fail($sformatf("shard %0d set %0d: acknowledgement sent %0d cycles after the first hit answered at edge %0d, before the retried hit at edge %0d",
+                           shard, retry_set, ack_delay, pipe[p].response_edge[ack_id],
+                           pipe[p].response_edge[second_id]));
+    release_everything();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=ecc
   // ---------------------------------------------------------------------------
   task automatic run_ecc();
@@ -407,4 +493,14 @@
       for (int acks = 0; acks < 4; acks++)
         for (int ack_delay = 0; ack_delay < 6; ack_delay++)
           ecc_two_reads_back_to_back(shard, acks, ack_delay);
+
+    // Retried reads on every shard
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      ecc_retry_with_recalls(shard, 8'h00);
+      ecc_retry_with_recalls(shard, 8'hFF);
+      for (int ack_delay = 2; ack_delay <= 5; ack_delay++) begin
+        ecc_retry_then_acknowledgement(shard, 8'h00, ack_delay);
+        ecc_retry_then_acknowledgement(shard, 8'hFF, ack_delay);
+      end
+    end
   endtask

@@ -481,4 +481,9 @@
       evict_in_every_entry(shard);
       sweep_victim_pointer(shard, 150);
     end
+
+    // Evictions in every entry of the other shards
+    for (int shard = 0; shard < SHARDS; shard++)
+      if (shard % 5 != 0)
+        evict_in_every_entry(shard);
   endtask

@@ -74,10 +74,12 @@
         bench_fail($sformatf("deep queues: %0d recalls in flight, expected %0d",
                              pipe[owner].recalls - owner_recalls, TRANSACTION_ENTRIES));
 
-      // Waiters fill every wait slot
-      for (int index = 8 * half; index < 8 * half + 8; index++) begin
-        void'(acquire(first_waiter, lines[index]));
-        void'(acquire(second_waiter, lines[index]));
+      // Waiters fill every wait slot. In the second half the second waiter
+      // takes the lines in falling order. Each queue's two slots are then
+      // apart, and its link differs from the one the first half left behind.
+      for (int position = 0; position < 8; position++) begin
+        void'(acquire(first_waiter, lines[8 * half + position]));
+        void'(acquire(second_waiter, lines[8 * half + (half ? 7 - position : position)]));
       end
       cycles(150);
       expect_shard_usage(shard, TRANSACTION_ENTRIES, TRANSACTION_ENTRIES, "deep queues");
