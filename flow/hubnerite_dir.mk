@@ -169,13 +169,14 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
 # when at most TOP_GRT_OVERFLOW gcells are over.
 TOP_GRT_OVERFLOW      = 400
 TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The repair at global route works to wider margins than the stages before
-# it, since extraction read the routed top worse than the global route's
-# estimate (runs/10): the crossbar paths that global route repaired to
-# +20 ps read -44.3 ps at SS (a gap of 64 ps), the hold endpoints repaired
-# to +15 ps read -3.9 ps at FF (19 ps), and 87 slew pins at long-wire
-# buffers read up to 0.426 ns against 0.32 ns (margins in ps and percent).
-TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=30 SLEW_MARGIN=35 CAP_MARGIN=25
+# The repair at global route works to a wider setup margin than the stages
+# before it, since extraction read the routed top worse than the global
+# route's estimate: the crossbar paths repaired to +20 ps read -44.3 ps at
+# SS (runs/10). Slew and capacitance get 25% and 20%. Wider slew and hold
+# margins (35% and 30 ps) took 32 minutes of design repair and over 2,000
+# hold buffers in the first 40 minutes, with 7,689 endpoints under the
+# margin, mostly scan paths (runs/11), so hold keeps the stages' 15 ps.
+TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
