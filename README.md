@@ -25,6 +25,15 @@ quarter empty at the north-east.
 
 ## Status
 
+Run 11 is in progress: both levels rebuilt from an empty build folder by
+one `make signoff` (RTL of commit 698a560, flow of commit df2c482, bench
+of commit 4b9fee7), with the outline fixed at 492.48 x 487.62 um and the
+top's grid on an 8 um M8 and M9 mesh. The shard came out as in run 06
+and its sign-off run ended SIGNOFF OPEN on rtl alone. The top is routed
+with no violation; its sign-off and the own checks had not finished when
+this was written, so the figures below are still those of run 10
+(runs/11_clean_rebuild.rst).
+
 The design is not signed off, and RTL freeze has not been declared. The
 shard is routed, meets setup and hold at extracted parasitics, and its
 whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
