@@ -24,6 +24,9 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 09   top, routed                     GDS         -124.2   -299      -38.4   0         0      8,216     cc145bb
 10   top, clock-gate enables         clock tree  +17.5    0         +5.0    n/a       n/a    n/r       f7ab6b6
 10   top, routed                     GDS         -44.3    -409      -3.9    0         0      8,228     f7ab6b6
+11   shard, clean rebuild            GDS         +14.4    0         +13.0   0         0      3,794     d6d2125
+11   top, clock tree                 clock tree  +20.2    0         +13.5   n/a       n/a    n/r       d6d2125
+11   top, routed                     GDS         -3.9     -7        +3.0    0         0      8,343     d6d2125
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -37,6 +40,7 @@ platform's adjustments (global route commit 9200d3a). Its GDS row is on
 extracted wires, and DRC is the router's count. The rows of run 09 are
 read as in run 08; its overflow is from global route before its repair,
 and its area is the final one from the design-share script. The rows of
-run 10 are read as those of run 09.
+run 10 and run 11 are read as those of run 09; run 11's overflow is from
+its global route before repair, which ended with none.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.
