@@ -61,7 +61,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=queues",
-      "+test=locks"
+      "+test=locks",
+      "+test=cleared_ways"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=queues",
-      "+test=locks"
+      "+test=locks",
+      "+test=cleared_ways"
     ],
     "instance": "dut.u_shard0"
   },

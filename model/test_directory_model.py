@@ -304,6 +304,40 @@ def test_completion_beside_a_failed_way():
     assert responses(system, 4)[-1][4] == model.LINE_LOST
 
 
+def test_cleared_way_stays_locked_by_its_recall():
+    system = new_system()
+    shard = system.shards[6]
+    recalled = model.make_line(0x1300, 6, 70)
+    probe = model.make_line(0x1301, 6, 70)
+    newcomer = model.make_line(0x1302, 6, 70)
+    system.send(1, model.ACQUIRE, recalled)
+    settle(system)
+    system.send(0, model.ACQUIRE, recalled)
+    shard.arrive(system.arrivals.popleft())
+    system.deliver()
+    held = hold_acknowledgements(system)
+
+    # Two bits of the recalled line's way upset, then the way fails and is cleared
+    shard.ways[70][0] ^= 0x3
+    system.send(3, model.ACQUIRE, probe)
+    shard.arrive(system.arrivals.popleft())
+    system.deliver()
+    assert responses(system, 3)[-1][4] == model.LINE_LOST
+    system.write_register(0x1600 + model.CLEAR_WAY, 70)
+
+    # The new line takes another way, so the completion leaves it in place
+    system.send(5, model.ACQUIRE, newcomer)
+    shard.arrive(system.arrivals.popleft())
+    system.deliver()
+    assert responses(system, 5)[-1][0] == model.GRANT
+    system.acknowledgements.extend(held)
+    settle(system)
+    assert responses(system, 0)[-1][0] == model.GRANT
+    system.send(6, model.ACQUIRE, newcomer)
+    settle(system)
+    assert responses(system, 5)[-1] == (model.RECALL, 6, 0, 0, 0, newcomer)
+
+
 def test_correction_never_restores_an_old_owner():
     system = new_system()
     line = model.make_line(0x1200, 5, 60)

@@ -709,6 +709,7 @@ module hubnerite_dir_tb;
   `include "reset_runs.svh"
   `include "queue_runs.svh"
   `include "lock_runs.svh"
+  `include "clear_runs.svh"
 
   // ---------------------------------------------------------------------------
   // Main
@@ -753,6 +754,7 @@ module hubnerite_dir_tb;
       "reset_reg":  run_reset_reg();
       "queues":     run_queues();
       "locks":      run_locks();
+      "cleared_ways": run_cleared_ways();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(test_name != "idle");
