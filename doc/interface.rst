@@ -263,8 +263,9 @@ Request          Directory            Outcome
 ACQUIRE by P     hit, owner P         GRANT to P; no write
 ACQUIRE by P     hit, owner Q         RECALL (owner P) to Q; GRANT to P after
                                       Q's acknowledgement
-ACQUIRE by P     miss, a free way     install in the lowest free way; GRANT
-ACQUIRE by P     miss, set full       evict a victim: RECALL (owner P, evict 1)
+ACQUIRE by P     miss, a free way     install in the lowest free way that no
+                 that no entry locks  entry locks; GRANT
+ACQUIRE by P     miss, no such way    evict a victim: RECALL (owner P, evict 1)
                                       to its owner; install and GRANT to P after
                                       the acknowledgement
 RELEASE or       hit, owner P         way set INVALID; RELEASE_ACK, stale 0
@@ -278,12 +279,19 @@ any class 0      miss, set holds a    ERROR LINE_LOST; no change
 A way is locked while a table entry (section 5.3) holds its line there:
 from a recall's decision until the entry is freed, and for an eviction
 from its decision until the entry is freed. A way whose line a released
-message has set INVALID is no longer locked. The pointer is 0 after a core reset. The victim is the first way
-in state OWNED and not locked, counting upwards from a per-shard pointer
-and round from way 7 to way 0. The pointer then moves to the way after the
-victim. A class 0 message that matches no entry, or a released message,
-is held while entries other than its own lock all eight ways of its set.
-Class 1 messages pass it.
+message has set INVALID is no longer locked. A CLEAR_WAY that rewrites a
+way as INVALID ends the lock of an entry whose acknowledgement has already
+come, because the way has lost that line (section 5.5). A recall or
+eviction still in flight keeps its lock on the cleared way, since its
+acknowledgement writes the line there, so no install may take that way
+before then. The pointer is 0 after a core reset. The victim is the first
+way in state OWNED and not locked, counting upwards from a per-shard
+pointer and round from way 7 to way 0. The pointer then moves to the way
+after the victim. A class 0 message that matches no entry, or a released
+message, is held while entries other than its own lock all eight ways of
+its set. Class 1 messages pass it. The own entry's lock covers only a way
+that holds the message's line or has FAILED, so it never stands between a
+miss and a free way or a victim.
 
 5.3 Recalls and wait queues
 ---------------------------
@@ -368,6 +376,8 @@ at the same set and way, with no good read there in between, is logged as
 a hard error. A read with a double-bit error rewrites that way as FAILED
 with good check bits, and the message is decided from the other seven
 ways. A FAILED way holds no line until the register port clears it.
+CLEAR_WAY makes it a free way, and it takes a new line only once no entry
+locks it (section 5.2).
 
 6. Pipeline obligations
 =======================

@@ -284,7 +284,8 @@ eight syndromes alongside. A nonzero syndrome in any way cancels the
 decision (section 5). Otherwise the outcome is that of the interface
 specification, section 5.2. A miss in a set that holds a FAILED way is
 answered with LINE_LOST before any other miss outcome. An install takes the
-lowest free way. A RELEASE or WRITEBACK that hits its sender writes the way
+lowest free way that no table entry locks, and a miss with no such way
+evicts. A RELEASE or WRITEBACK that hits its sender writes the way
 INVALID. A recall or eviction writes nothing and loads a table entry, which
 for a new message is the lowest free entry and for a replay is the replay's
 own entry.
@@ -294,9 +295,9 @@ entry locks, with the locks sampled while the lookup is in Read. A shard
 keeps one round-robin pointer, reset to 0. The victim is the first eligible
 way at or above the pointer, counting modulo 8, and the pointer moves to
 the way above the victim when the eviction is decided. An ACQUIRE that
-misses in a full set with no eligible way cannot reach Decide after the
-check at Issue. The RTL asserts this (victim_found) and would answer
-LINE_LOST to leave the set unchanged.
+misses with neither an unlocked free way nor an eligible victim cannot
+reach Decide after the check at Issue. The RTL asserts this (victim_found)
+and would answer LINE_LOST to leave the set unchanged.
 
 Every response carries its line with bits [2:0] equal to fold3 of the tag,
 and the top XORs the shard's index into them. Bits [10:3] are rebuilt from
@@ -345,9 +346,15 @@ An entry locks the way that holds its line: for a RECALL the hit way, for
 an EVICT the victim's way, which holds the installed line after the
 completion. The lock stays while the entry drains. A replay that releases
 the line (a RELEASE or WRITEBACK that hits its sender) drops the lock, and
-a replay that installs the line again locks the new way. A locked way is
-never chosen as a victim, so each line matches at most one entry, which
-the RTL asserts (one_match, one_completion).
+a replay that installs the line again locks the new way. A CLEAR_WAY that
+writes a way INVALID drops the lock of every entry of that set and way
+that is not recalling, because the line was lost with the way. A RECALL
+or EVICT keeps its lock through the clear, since its completion writes
+the way. A locked way is never chosen as a victim and never takes an
+install, so each line matches at most one entry, which the RTL asserts
+(one_match, one_completion). A staged replay's own lock is therefore on a
+way that holds its line or has FAILED, and Issue leaves it out of the
+replay's check (section 4.2).
 
 4.2 Matching
 ------------
@@ -463,6 +470,7 @@ ERROR_LOG           the lowest way of the last cancelled read, or the
 ==================  =======================================================
 
 A FAILED way holds no line until a CLEAR_WAY request rewrites it as INVALID.
+The clear also ends a draining entry's lock on the way (section 4.1).
 CLEAR_WAY is issued as a lookup and is ordered with the messages to its set
 by the set stall. INJECT inverts bits of the SRAM write data at its set and
 way in directory_array, on the next write there (one-shot) or on every
@@ -1043,7 +1051,7 @@ Power is taken at the typical corner.
 
 The testbench is written from this specification and the interface
 specification. It runs on the RTL through the sign-off command's bench
-check, and all eleven runs in the following table pass.
+check, and all twelve runs in the following table pass.
 
 ===================  ===========================================  =========
 Run                  Content                                      Figure
@@ -1090,6 +1098,15 @@ test=locks           on shards 0 and 5: responses that echo tags
                      entries, and the victim from every pointer
                      position with 0 to 7 ways locked; the
                      eviction in each entry on every shard
+test=cleared_ways    on shard 0, a way that fails and is
+                     cleared under a recall in flight, after
+                     which a new line installs elsewhere and
+                     keeps its owner, and a way that fails and
+                     is cleared under a draining entry while
+                     the responses are held back, after which
+                     the entry's waiter is granted the lost
+                     line by evicting the line that took the
+                     way
 ===================  ===========================================  =========
 
 Every run also checks pipe_rsp_data in every cycle. test=ecc also sends

@@ -299,7 +299,9 @@ class Shard:
             self.respond(owner, message(RECALL, 0, line, owner=request.pipeline))
             return True
 
-        free = [way for way, word in enumerate(words) if entry_fields(word)[1] == INVALID]
+        # A cleared way under a recall in flight stays locked for its completion
+        free = [way for way, word in enumerate(words)
+                if entry_fields(word)[1] == INVALID and not self.way_recalled(set_index, way)]
         if free:
             self.counters[LOOKUP_COUNT] += 1
             self.write(set_index, free[0], make_entry(tag, OWNED, request.pipeline))

@@ -103,6 +103,9 @@ module hubnerite_shard
     logic                 replay_done_lock;
     logic                 replay_done_unlock;
     logic [2:0]           replay_done_way;
+    logic                 clear_done;
+    logic [7:0]           clear_done_set;
+    logic [2:0]           clear_done_way;
 
     // Wait queue
     logic [ENTRIES-1:0]   waiting;
@@ -248,7 +251,10 @@ module hubnerite_shard
         .replay_done_free   (replay_done_free),
         .replay_done_lock   (replay_done_lock),
         .replay_done_unlock (replay_done_unlock),
-        .replay_done_way    (replay_done_way)
+        .replay_done_way    (replay_done_way),
+        .clear_done         (clear_done),
+        .clear_done_set     (clear_done_set),
+        .clear_done_way     (clear_done_way)
     );
 
     wait_queue #(
@@ -336,6 +342,9 @@ module hubnerite_shard
         .replay_done_lock   (replay_done_lock),
         .replay_done_unlock (replay_done_unlock),
         .replay_done_way    (replay_done_way),
+        .clear_done         (clear_done),
+        .clear_done_set     (clear_done_set),
+        .clear_done_way     (clear_done_way),
         .waiting            (waiting),
         .slot_available     (slot_available),
         .link_valid         (link_valid),

@@ -51,6 +51,9 @@ module lookup_pipeline
     output logic                     replay_done_lock,
     output logic                     replay_done_unlock,
     output logic [2:0]               replay_done_way,
+    output logic                     clear_done,
+    output logic [7:0]               clear_done_set,
+    output logic [2:0]               clear_done_way,
 
     // Wait queue
     input  logic [ENTRIES-1:0]       waiting,
@@ -438,6 +441,7 @@ module lookup_pipeline
     logic [7:0]   owned;
     logic [7:0]   free;
     logic [7:0]   failed;
+    logic [7:0]   open;
     logic [2:0]   hit_way;
     logic [2:0]   hit_owner;
     logic [7:0]   free_first;
@@ -481,11 +485,14 @@ module lookup_pipeline
         end
     end
 
+    // A free way that a recall in flight locks is written by its completion
+    assign open = free & ~decide_locks;
+
     always_comb begin
         free_first = '0;
         free_way   = '0;
         for (int way = 7; way >= 0; way--) begin
-            if (free[way]) begin
+            if (open[way]) begin
                 free_first      = '0;
                 free_first[way] = 1'b1;
                 free_way        = 3'(way);
@@ -520,18 +527,22 @@ module lookup_pipeline
     assign hit_any    = |hit;
     assign hit_self   = hit_any & (hit_owner == source);
 
-    // No unlocked OWNED way in a full set cannot occur after the issue check,
-    // and is answered as a lost line to keep the set unchanged.
-    assign miss_lost = !hit_any & ((|failed) | (is_acquire & !(|free) & !(|victim)));
+    // A miss with no unlocked free or OWNED way cannot occur after the issue
+    // check, and is answered as a lost line to keep the set unchanged.
+    assign miss_lost = !hit_any & ((|failed) | (is_acquire & !(|open) & !(|victim)));
 
     assign outcome_bad     = decide_lookup & decide_message[BAD];
     assign outcome_lost    = decide_lookup & (is_acquire | is_release) & miss_lost;
     assign outcome_recall  = decide_lookup & is_acquire & hit_any & !hit_self;
-    assign outcome_install = decide_lookup & is_acquire & !hit_any & !miss_lost & (|free);
-    assign outcome_evict   = decide_lookup & is_acquire & !hit_any & !miss_lost & !(|free);
+    assign outcome_install = decide_lookup & is_acquire & !hit_any & !miss_lost & (|open);
+    assign outcome_evict   = decide_lookup & is_acquire & !hit_any & !miss_lost & !(|open);
     assign outcome_release = decide_lookup & is_release & hit_self;
     assign outcome_stale   = decide_lookup & is_release & !hit_self & !miss_lost;
     assign outcome_clear   = decide_clear & failed[decide_clear_way];
+
+    assign clear_done     = outcome_clear;
+    assign clear_done_set = set;
+    assign clear_done_way = decide_clear_way;
 
     assign eviction = outcome_evict;
 
@@ -815,6 +826,6 @@ module lookup_pipeline
     // Checks
     one_write_source : assert property (@(posedge core_clk) !rst_n || !decide_valid || (!take_read && !complete_valid));
     pair_schedule : assert property (@(posedge core_clk) !rst_n || !take_read || !decide_valid);
-    victim_found : assert property (@(posedge core_clk) !rst_n || !(decide_lookup && is_acquire && !hit_any && !(|failed) && !(|free)) || (|victim));
+    victim_found : assert property (@(posedge core_clk) !rst_n || !(decide_lookup && is_acquire && !hit_any && !(|failed) && !(|open)) || (|victim));
 
 endmodule

@@ -63,6 +63,10 @@ module transaction_table #(
 
     input  logic                 replay_start,
 
+    input  logic                 clear_done,
+    input  logic [7:0]           clear_done_set,
+    input  logic [2:0]           clear_done_way,
+
     input  logic                 replay_done,
     input  logic [ENTRIES-1:0]   replay_done_entry,
     input  logic                 replay_done_free,
@@ -174,11 +178,17 @@ module transaction_table #(
         logic complete_here;
         logic start_here;
         logic done_here;
+        logic unlock_here;
 
         assign load_here     = load_valid & load_entry[entry];
         assign complete_here = complete_valid & class1_complete[entry];
         assign start_here    = replay_start & staged_entry[entry];
         assign done_here     = replay_done & replay_done_entry[entry];
+
+        // A cleared way holds no line, so a draining entry's lock on it goes.
+        // A recall in flight keeps it, since its completion writes the way.
+        assign unlock_here   = clear_done & valid[entry] & !recalling[entry] & (entry_set[entry] == clear_done_set)
+                             & (way[entry] == clear_done_way);
 
         always_ff @(posedge unit_clock) begin
             if (!rst_n) begin
@@ -224,6 +234,8 @@ module transaction_table #(
                 end else if (replay_done_unlock) begin
                     locked[entry] <= 1'b0;
                 end
+            end else if (unlock_here) begin
+                locked[entry] <= 1'b0;
             end
         end
     end
