@@ -19,95 +19,102 @@ along the north edge, the logic below them, and the pins on the south edge.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 10): the eight shards in an L, the hub along the south
+The routed top (run 11): the eight shards in an L, the hub along the south
 edge, the pipeline ports on the south and west edges, and the crypto
 quarter empty at the north-east.
 
 ## Status
 
-Run 11 is in progress: both levels rebuilt from an empty build folder by
-one `make signoff` (RTL of commit 698a560, flow of commit df2c482, bench
-of commit 4b9fee7), with the outline fixed at 492.48 x 487.62 um and the
-top's grid on an 8 um M8 and M9 mesh. The shard came out as in run 06
-and its sign-off run ended SIGNOFF OPEN on rtl alone. The top is routed
-with no violation; its sign-off and the own checks had not finished when
-this was written, so the figures below are still those of run 10
-(runs/11_clean_rebuild.rst).
+The design is not signed off. Run 11 built both levels from an empty
+build folder and judged them by one `make signoff` (commit d6d2125: RTL of
+commit 698a560, flow of commit bd1fb6d), with every check of the `signoff`
+command at both levels in both modes and every own check. The figures
+below come from that run (runs/11_clean_rebuild.rst) unless a row names
+another.
 
-The design is not signed off, and RTL freeze has not been declared. The
-shard is routed, meets setup and hold at extracted parasitics, and its
-whole `signoff` run ends SIGNOFF OPEN: 26 checks pass and rtl is open
-(run 06, and again in run 10 on its GDS as rewritten in run 09). The
-cause of that mismatch is known: synthesis maps the transaction table's
+RTL freeze is declared at commit 84c6534. Its RTL differs from run 11's
+by one change in the shard, made after run 11's build for a failing
+directed test (test=cleared_ways): an install takes only a free way that
+no table entry locks, and CLEAR_WAY ends a draining entry's lock on the
+way that it clears. Without the change, a way emptied by a double error
+under a recall in flight could take a new line that the recall's
+completion then overwrote, so that the line was granted to a second
+owner. The changed RTL passes the bench, coverage, both mutant draws and
+the four-state check, and it has not been through the layout yet: the
+next `make signoff` rebuilds both levels with it. From the freeze on, an
+RTL change needs a reason from a report, a review or a failing test. The
+top's outline is fixed: an L in a 492.48 x 487.62 um bounding box
+(240,143 um2), with the north-east quarter left for the crypto block.
+
+The shard is routed, meets setup and hold on extracted wires, and its
+whole `signoff` run ends SIGNOFF OPEN on rtl alone (26 checks pass). The
+cause of the rtl mismatch is known: synthesis maps the transaction table's
 and wait queues' arrays as memories of eight entries a word, so their
-flops carry other names than the RTL's registers (run 08).
-The flow change that maps them entry by entry is not made yet, since it
-rebuilds both levels.
+flops carry other names than the RTL's registers (run 08). The flow
+change that maps them entry by entry is not made yet.
 
-The top was rebuilt from synthesis to GDS in run 10 (RTL of commit
-698a560, flow of commit f7ab6b6). Each shard's clock gates now take
-force_clocks and the release window from a register beside them, and the
-slice gates no longer wait for the shard's late rsp_valid, which the
-shard's busy already covers (asserted as rsp_covered). The repairs after
-the tree see the test_mode net, the pin gates are clustered within 50 um,
-and the grid's halo is the corrected one. On extracted wires setup misses
-by 44.3 ps at SS on 16 logic paths through the request crossbar, and hold
-by 3.9 ps at FF on 5 endpoints (run 09: -124.2 ps and -38.4 ps).
+The top is routed with no violation. On extracted wires setup misses by
+3.9 ps at SS on three endpoints through the request crossbar, hold is met
+in both modes (+3.0 ps at FF), and 41 pins exceed the slew limit at SS.
+Its whole `signoff` run ends SIGNOFF OPEN: 24 checks pass, and size,
+slack, clocks, electrical, ir and levels are open, each on its row in
+`signoff/pending` with its figure. Of the own checks, the scan shift
+through every chain of both levels, the four-state check, the design
+share, the power ratios and the IR drop pass, and flat timing fails.
+Besides the three setup paths it finds a hold miss of 10.6 ps at FF on
+the reset branch into shard 0, which the top's own sign-off, timed with
+the shard's Liberty view, reads as met. `make signoff` therefore ends
+with an error on flat timing.
 
-In the top's whole sign-off run (run 10) 24 checks pass, and size,
-slack, clocks, electrical, ir and levels stay open. Slack, clocks and
-electrical are open on smaller figures than in run 09, and size rose to
-30,538 cells with the request crossbar's mapping. That run counted no
-power in the shards, because the shard's own sign-off run was older than
-its GDS. After the shard's whole run on its current GDS, the top's power
-and drop checks were run again: 192.6 mW, and a drop of 4.13% on VDD at
-shard 6 and 4.42% on VSS at shard 3 against the top's 1.6% share. The
-channel rows' VDD drop of run 09 is gone. Each miss stands in
-`signoff/pending` with its figure, and runs/10_top_third_pass.rst gives
-the run. RTL freeze waits for the setup and size misses, which may still
-call for RTL changes, and for the grid, which may widen the strips
-between the shards and the core's edge and so move the outline.
+The next work is, in order: a `make signoff` with the frozen RTL; a
+repair of the routed top whose detailed route keeps the untouched nets,
+for the last setup and slew misses; the port skew at the register port's
+synchronized address; the shard's Liberty view against flat timing on
+the reset branch; sign-off's drop; the request crossbar's cell count;
+and the mapping of the shard's arrays entry by entry, which closes the
+shard's rtl check and with it the top's levels check.
 
-Of the project's own checks on the top's final netlist, the scan shift
-through every chain, the design share and the power ratios pass (idle
-5.2%, quarter 34.1%), and flat timing and IR drop fail (run 10). The RTL
-of run 10 passes the bench, coverage and the mutants check (26 of 30 and
-16 of 20), and the four-state check in CI (commit 8c07f93). Each figure names the run or commit it comes from.
+The table gives each target with its figure and the run that measured
+it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 10 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 10 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 16 of 20; 99.6% lines, 99.3% branches | run 10 (RTL of commit 698a560) | met |
-| Shard mutants (the shard's own draw) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | run 06 | met |
-| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,804 synthesized, 26,788 final | run 06 | met |
-| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized; 50,704 final | size check, run 10 | open |
-| Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 06 | met |
-| Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 06 | met |
-| Shard slew and capacitance | Liberty and SDC limits | no violation | run 06 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | run 06 | met |
-| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08, again in run 10 | open |
-| Top placed setup slack at SS | at least -62 ps at placement | +66.5 ps | run 07 | met |
-| Top setup slack after the clock tree, SS | 0 ps | +17.5 ps (estimated wires) | run 10 | met at that stage |
-| Top hold slack after the clock tree, FF | 0 ps | +5.0 ps at FF, +32.1 ps at SS (estimated wires) | run 10 | met at that stage |
-| Top global route | no overflow | none, then repair on its parasitics (19 minutes in all) | run 10 | met |
-| Top detailed route | no violation | none, 1 h 34 min on 12 threads | run 10 | met |
-| Top setup slack at SS, extracted | 0 ps | -44.3 ps, 16 paths through the request crossbar | run 10 | open |
-| Top hold slack at FF, extracted | 0 ps | -3.9 ps, 5 endpoints | run 10 | open |
-| Top slew and capacitance | Liberty and SDC limits | 87 slew pins at SS (worst 0.426 ns at a long-wire buffer), 1 capacitance pin | sign-off, run 10 | open |
-| Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open | run 10 | open |
-| Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 (the floorplan derives the height from the synthesized area) | run 10 | not frozen |
-| Idle standard-cell power | at most 15% of full load | 5.2% of 62.7 mW | power ratio on both final netlists, run 10 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.1% | power ratio on both final netlists, run 10 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 3.37% VDD, 3.86% VSS; sum 3.63% VDD, 4.18% VSS | IR drop own check, run 10 | open |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.9% (both final) | design share, run 10 | met |
-| Scan shift, top final netlist | every chain shifts | 37 chains, 44,836 bits, none wrong | scan shift, run 10 | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 11 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 11 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 11 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, run 11 | met |
+| The same on the frozen RTL | as above | every run passes, test=cleared_ways included; top 27 of 30, 19 of 20, 99.6% lines, 99.3% branches; shard 26 of 30, 17 of 20 | signoff --only on the frozen RTL, not through the layout | met |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,804 synthesized, 26,788 final | run 11 | met |
+| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized; 51,530 final | size check, run 11 | open |
+| Shard setup slack at SS, extracted | 0 ps | +14.4 ps | run 11 | met |
+| Shard hold slack at FF, extracted | 0 ps | +13.0 ps | run 11 | met |
+| Shard slew and capacitance | Liberty and SDC limits | no violation | run 11 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | run 11 | met |
+| Shard RTL against final netlist (rtl) | match | 967 of 2,221 registers differ; cause found, flow change pending | run 06, run 08, again in runs 10 and 11 | open |
+| Top placed setup slack at SS | at least -62 ps at placement | +37.6 ps | run 11 | met |
+| Top setup slack after the clock tree, SS | 0 ps | +20.2 ps (estimated wires) | run 11 | met at that stage |
+| Top hold slack after the clock tree, FF | 0 ps | +13.5 ps (estimated wires) | run 11 | met at that stage |
+| Top global route | no overflow | none, then repair on its parasitics (30 minutes in all) | run 11 | met |
+| Top detailed route | no violation | none, 1 h 54 min on 12 threads | run 11 | met |
+| Top setup slack at SS, extracted | 0 ps | -3.9 ps, 3 paths through the request crossbar | run 11 | open |
+| Top hold slack at FF, extracted | 0 ps | +3.0 ps | run 11 | met |
+| Top slew and capacitance | Liberty and SDC limits | 41 slew pins at SS (worst 0.52 ns at a response-crossbar buffer input), no capacitance pin | sign-off, run 11 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 94.6 ps at SS (47 port registers over), clock-pin slew 63.9 ps at TT on 10 pins | sign-off, run 11 | open |
+| Top sign-off | SIGNOFF PASS | 24 checks pass; size, slack, clocks, electrical, ir and levels open | run 11 | open |
+| Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
+| Idle standard-cell power | at most 15% of full load | 5.2% of 62.9 mW | power ratio on both final netlists, run 11 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.1% | power ratio on both final netlists, run 11 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 1.87% VDD, 1.89% VSS; sum 2.13% VDD, 2.20% VSS | IR drop own check, run 11 | met |
+| Static IR drop in sign-off, full load | top's share 1.6% | 2.28% VDD, 1.86% VSS, each shard's power at one node | sign-off ir, run 11 | open |
+| Flat timing across both levels | no setup or hold miss | setup -3.9 ps at SS (3), hold -10.6 ps at FF on the reset branch into shard 0 | flat timing, run 11 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 2.1% (both final) | design share, run 11 | met |
+| Scan shift, both final netlists | every chain shifts | shard 4 chains; top 37 chains, 44,836 bits, none wrong | scan shift, run 11 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 10).
+netlist in all eight places (run 11).
 
 ## Tools
 
