@@ -148,6 +148,16 @@ def hold_acknowledgements(system):
     return held
 
 
+def held_recall(system, shard, line, owner, requester):
+    """Recall of line from owner to requester, its acknowledgement held."""
+    system.send(owner, model.ACQUIRE, line)
+    settle(system)
+    system.send(requester, model.ACQUIRE, line)
+    shard.arrive(system.arrivals.popleft())
+    system.deliver()
+    return hold_acknowledgements(system)
+
+
 def test_full_table_holds_the_next_recall():
     system = new_system()
     shard = system.shards[2]
@@ -286,12 +296,7 @@ def test_completion_beside_a_failed_way():
     recalled = model.make_line(0x1100, 4, 50)
     broken = model.make_line(0x1101, 4, 50)
     probe = model.make_line(0x1102, 4, 50)
-    system.send(1, model.ACQUIRE, recalled)
-    settle(system)
-    system.send(2, model.ACQUIRE, recalled)
-    shard.arrive(system.arrivals.popleft())
-    system.deliver()
-    held = hold_acknowledgements(system)
+    held = held_recall(system, shard, recalled, 1, 2)
     inject(system, 4, 50, 1, 2, 12, double=True)
     system.send(3, model.ACQUIRE, broken)
     system.send(4, model.ACQUIRE, probe)
@@ -310,12 +315,7 @@ def test_cleared_way_stays_locked_by_its_recall():
     recalled = model.make_line(0x1300, 6, 70)
     probe = model.make_line(0x1301, 6, 70)
     newcomer = model.make_line(0x1302, 6, 70)
-    system.send(1, model.ACQUIRE, recalled)
-    settle(system)
-    system.send(0, model.ACQUIRE, recalled)
-    shard.arrive(system.arrivals.popleft())
-    system.deliver()
-    held = hold_acknowledgements(system)
+    held = held_recall(system, shard, recalled, 1, 0)
 
     # Two bits of the recalled line's way upset, then the way fails and is cleared
     shard.ways[70][0] ^= 0x3

@@ -216,8 +216,9 @@ catches 27 of 30 and 19 of 20 (top draw) and 26 of 30 and 17 of 20
 (shard draw), the reference model's 27 tests pass, and the four-state
 check passes (signoff --only lock,design,bench,mutants,coverage, 3 jobs,
 and a clean-clone .ci/run with an empty HOME: 2 passed, 0 failed). The
-Murphi models leave out double errors and CLEAR_WAY, so they do not cover
-this case, and the change was not run through the layout: the next make
+Murphi pipeline model has double errors and FAILED ways but no CLEAR_WAY,
+and the message model has neither, so they do not cover this case, and
+the change was not run through the layout: the next make
 signoff rebuilds both levels with it. Survivor 102 stands, since the
 issue check still keeps a miss with no unlocked free or OWNED way out of
 Decide; that is argued in section 4.1 of the specification, not proved.

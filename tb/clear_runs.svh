@@ -2,19 +2,6 @@
 // clear_runs.svh   Way locks across a double error and CLEAR_WAY
 // ---------------------------------------------------------------------------
 
-  // A line lost with its way leaves its holder's cache and the ledger
-  task automatic lose_line_when_granted(int p, int id, logic [31:0] line);
-    fork
-      begin
-        while (pipe[p].pending[id])
-          cycles(1);
-        pipe[p].cache_version.delete(line);
-        pipe[p].cache_dirty.delete(line);
-        ledger.drop(p, line);
-      end
-    join_none
-  endtask
-
   // ---------------------------------------------------------------------------
   // A recalled line's way cleared before the completion
   // ---------------------------------------------------------------------------
@@ -169,7 +156,9 @@
     for (int index = 0; index < 3; index++)
       void'(acquire(slow, make_line(fresh_tag(), shard, 220 + index)));
     cycles(40);
-    lose_line_when_granted(requester, request_id, ways[7]);
+    fork
+      drop_lost_line(requester, request_id, ways[7]);
+    join_none
     pipe[owner].hold_acks = 0;
     cycles(20);
 

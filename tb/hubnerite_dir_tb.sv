@@ -242,6 +242,15 @@ module hubnerite_dir_tb;
     end
   endtask
 
+  // A line lost with its way leaves its holder's cache and the ledger
+  task automatic drop_lost_line(int p, int id, logic [31:0] line);
+    while (pipe[p].pending[id])
+      cycles(1);
+    pipe[p].cache_version.delete(line);
+    pipe[p].cache_dirty.delete(line);
+    ledger.drop(p, line);
+  endtask
+
   task automatic wait_answer(int p, int id, int limit = 2000);
     int waited = 0;
     while (pipe[p].pending[id]) begin

@@ -312,13 +312,7 @@
 
     fork
       // The line granted by the completion was lost with its way
-      begin
-        while (pipe[requester].pending[request_id])
-          cycles(1);
-        pipe[requester].cache_version.delete(line);
-        pipe[requester].cache_dirty.delete(line);
-        ledger.drop(requester, line);
-      end
+      drop_lost_line(requester, request_id, line);
 
       // The line must not be evicted while a waiter for it is unanswered
       begin
