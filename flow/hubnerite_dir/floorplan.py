@@ -414,11 +414,12 @@ def obstruct_shards(block, plan, dbu):
                                      box.xMax(), box.yMax())
 
 
-def in_l_shape(x, y, plan):
+def pad_in_l_shape(x, y, plan):
     quarter_x, quarter_y = plan["quarter"][:2]
     width, height = plan["die"][2], plan["die"][3]
-    inside_die = 0 <= x <= width and 0 <= y <= height
-    return inside_die and not (x >= quarter_x and y >= quarter_y)
+    half = BUMP_PAD / 2
+    inside_die = half <= x <= width - half and half <= y <= height - half
+    return inside_die and not (x + half > quarter_x and y + half > quarter_y)
 
 
 def bump_sources(block, plan, dbu):
@@ -436,13 +437,15 @@ def bump_sources(block, plan, dbu):
 
     sources = {"VDD": [], "VSS": []}
     width, height = plan["die"][2], plan["die"][3]
-    columns = int(width // BUMP_PITCH)
-    rows = int(height // BUMP_PITCH)
+    # A bump stands wherever its whole pad lies over the L, so the last row
+    # and column may come closer to the edge than half a pitch.
+    columns = int(width // BUMP_PITCH) + 1
+    rows = int(height // BUMP_PITCH) + 1
     for column in range(columns):
         for row in range(rows):
             x = BUMP_PITCH / 2 + column * BUMP_PITCH
             y = BUMP_PITCH / 2 + row * BUMP_PITCH
-            if not in_l_shape(x, y, plan):
+            if not pad_in_l_shape(x, y, plan):
                 continue
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             # Feed points on every strap of the net under the pad, three a strap
