@@ -846,13 +846,21 @@ them. The M5 pitch is half the platform's, because the rails between the
 straps set the drop.
 
 The top's grid is a mesh on M8 and M9, fed from bumps on a 50 um grid over
-the L, with VDD and VSS alternating. Its straps are 1.6 um wide, with VDD
-and VSS 2.35 um apart. The M8 pitch of 8.083 um is a sixteenth of the shard
-rows' 129.33 um pitch, so that a strap of each net runs in every channel
-between the shard rows, and M9 runs at a 7.9 um pitch. It reaches each shard's M6
-pins through stacked vias, which use M7 landing pads over the shards. In
-the hub strip and along the west edge the top's own cells use the same M1
-and M2 rails and M5 and M6 straps as the shard, tied up to the mesh.
+the L, with VDD and VSS alternating. A bump stands wherever its 16 um pad
+lies inside the L, so the grid starts 25 um from the south and west edges
+and its last row and column lie 12.6 and 17.5 um from the north and east
+edges. The M8 straps are 1.6 um wide with VDD and VSS 2.35 um apart. Their
+pitch of 8.083 um is a sixteenth of the shard rows' 129.33 um pitch, so that
+a strap of each net runs in every channel between the shard rows. The M9
+straps are 0.95 um wide at a 3.95 um pitch. The mesh reaches each shard's
+M6 pins through stacked vias at every crossing with an M9 strap of the same
+net, which use M7 landing pads over the shards. The M9 pitch is set by the
+drop at the shards, because sign-off draws a shard's whole current at the
+middle of its M6 pins: at the earlier 7.9 um pitch the drop there was
+14.7 mV against the top's 11.2 mV share. In the hub strip and along the
+west edge the top's own cells use M1 and M2 rails like the shard's and M5
+straps, which stacked vias tie up to M8, so that M6 and M7 stay free for
+signals.
 
 13. Layers
 ==========
