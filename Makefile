@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 PYTHON       ?= python3
 SIGNOFF      ?= signoff
 
-.PHONY: all test bench model-test four-state ci-function ci-flow clean signoff handoff
+.PHONY: all test bench model-test four-state clock-gating clock-gating-fault ci-function ci-flow clean signoff handoff
 
 all: place-shard place-top
 
@@ -33,7 +33,13 @@ four-state:
 	tests/four_state/run.sh
 	tests/four_state/fault.sh
 
-test: model-test four-state bench
+clock-gating:
+	tests/clock_gating/run.sh
+
+clock-gating-fault:
+	tests/clock_gating/fault.sh
+
+test: model-test four-state clock-gating bench
 
 clean:
 	rm -rf build/*
@@ -50,8 +56,9 @@ clean:
 # command's jobs.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_steps
-SIGNOFF_OWN   := four-state scan-shift-shard scan-shift-top flat-timing design-share power-ratio ir-drop \
-                 scan-shift-top-fault flat-timing-fault design-share-fault power-ratio-fault ir-drop-fault
+SIGNOFF_OWN   := four-state clock-gating scan-shift-shard scan-shift-top flat-timing design-share power-ratio \
+                 ir-drop clock-gating-fault scan-shift-top-fault flat-timing-fault design-share-fault \
+                 power-ratio-fault ir-drop-fault
 
 signoff:
 	@status=0; \
@@ -83,7 +90,7 @@ handoff: views-shard views-top
 # Continuous integration
 # ---------------------------------------------------------------------------
 # The function checks and the flow run side by side in .ci/run.
-ci-function: model-test four-state
+ci-function: model-test four-state clock-gating clock-gating-fault
 	$(SIGNOFF) run signoff/hubnerite_dir.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci_function
 	$(SIGNOFF) run signoff/hubnerite_shard.toml --only lock,design --out build/signoff/ci_shard_design
 
