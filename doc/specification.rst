@@ -1141,6 +1141,50 @@ every chain of the shard's final netlist, and through all 37 chains of
 the placed top's netlist with the shard's final netlist in each shard
 (run record 06).
 
+The first-level clock gates have a testbench of their own
+(tests/clock_gating, make clock-gating), because the sign-off bench must
+not reach inside the design and already holds the twelve runs that the
+sign-off command allows. It counts the rising edges at each shard's
+core_clk pin and on the top's slice and port clocks (shard_clock,
+port_clock), and checks them under the conditions in the following table.
+Idle is meant as in section 14.10. Every enable term is a register, so a
+gate is taken as closed 8 cycles after the last transfer at the ports.
+
+=====================  ===================  ===============================
+Condition              Clocks               Expected
+=====================  ===================  ===============================
+core reset asserted    all 24               a pulse at every edge from the
+                                            reset's ninth cycle
+reset released         shard pin and slice  a pulse at every edge for 256
+                       clocks               edges
+idle                   all 24               no pulse for 128 cycles, 256
+                                            after power-up
+ACQUIRE to shard s     shard s pin clock    a pulse at every edge from edge
+                                            4 of the latency count to the
+                                            edge before the response leaves
+ACQUIRE to shard s     shard s slice clock  the same from edge 3
+ACQUIRE from port p    port p clock         pulses at edges 2 and 9
+ACQUIRE                every other clock    no pulse
+CONTROL[0] set         all 24               a pulse at every edge, idle and
+                                            with one ACQUIRE
+test_mode set          all 24               a pulse at every edge
+later core reset       all 24               CONTROL[0] set before it, then
+                                            no pulse once idle, and CONTROL
+                                            reads 0
+=====================  ===================  ===============================
+
+One ACQUIRE goes to each shard in turn, from pipeline (s + 3) mod 8. The
+check passes on the RTL in 2,918 core cycles. make clock-gating-fault
+plants the faults of tests/cases/clock_gating_faults.tsv in copies of the
+RTL and needs each one to fail. They are the five mutants of the sign-off
+draws that only change a clock gate (top 20, 24 and 99, shard 4 and 110)
+and a renamed u_shard3, which stops the build at its probe. The sign-off
+command's mutants check does not run this testbench, so those five stay
+survivors in its draws. The pin clocks are probed at the shards' core_clk
+pins, whose names a netlist keeps. The slice and port clocks are nets of
+the top's RTL, which a flattened netlist need not keep, so the check runs
+on the RTL only.
+
 16. Protocol Model
 ==================
 

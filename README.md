@@ -146,7 +146,7 @@ is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | reference-model tests, four-state reset simulation, and `signoff run --only lock,design,bench` on the top |
+| `make test` | reference-model tests, four-state reset simulation, the clock gating check, and `signoff run --only lock,design,bench` on the top |
 | `make ci-function`, `make ci-flow` | the two halves of CI |
 | `make model` | both Murphi protocol models and their rule-removing variants (about 8 minutes) |
 | `make place-shard`, `make final-shard`, `make views-shard` | the shard through placement; through clock tree, routing and GDS; its views from the routed database |
@@ -155,6 +155,7 @@ is the project's sign-off.
 | `make signoff` | both levels from RTL to GDS, `signoff` on the shard and then the top, and the project's own checks, each run even when an earlier one fails |
 | `make handoff` | GDS, LEF, Liberty (slow, typical and fast), netlist, SPEF and both modes' SDC of both levels in `build/handoff` |
 | `make four-state`, `make scan-shift-shard`, `make scan-shift-top` | the four-state reset simulation, and the scan shift through every chain of each level's final netlist |
+| `make clock-gating`, `make clock-gating-fault` | the first-level clock gates against their enables on the RTL, and the same check on RTL copies with planted gate faults, each of which must fail it |
 | `make flat-timing`, `make design-share`, `make power-ratio`, `make ir-drop` | flat timing of both levels, the Vt share, utilization and clock tree of each level, the idle and quarter-load power ratios, and the static IR drop at 1.25 times full load; each has a `-fault` target that must see it fail on damaged inputs |
 | `bash .ci/run` | what CI runs |
 
