@@ -32,6 +32,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 13   shard, registers kept           synthesis   n/a      n/a       n/a     n/a       n/a    4,107     3702978
 14   top, flops stored inverted      placement   +39.3    0         n/a     n/a       n/a    7,342     7e4751a
 15   top, leaf buffers moved         clock tree  +24.8    n/r       +13.2   n/a       n/a    n/r       dcdf32f
+16   shard, all changes              GDS         +19.5    0         +7.7    0         0      4,111     2115de2
+16   top, all changes, M9 3.95 um    global rt.  n/r      n/r       n/r     179       n/a    n/r       2115de2
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the

@@ -32,15 +32,15 @@ hubnerite_shard,bench_requests_per_cycle,4
 hubnerite_shard,bench_workload_requests_per_cycle,2.5505
 hubnerite_shard,bench_workload_window_end_ns,5851.2
 hubnerite_shard,bench_workload_window_start_ns,851.2
-hubnerite_shard,cell_area_um2,3832.7
+hubnerite_shard,cell_area_um2,4110.82
 hubnerite_shard,core_area_um2,12211.3
 hubnerite_shard,die_area_um2,13185.3
 hubnerite_shard,excepted_endpoints,0
 hubnerite_shard,exceptions,4
-hubnerite_shard,hold_slack_ns,0.010331
+hubnerite_shard,hold_slack_ns,0.007654
 hubnerite_shard,period_ns,1.25
-hubnerite_shard,power_mw,22.2711
-hubnerite_shard,setup_slack_ns,0.033093
-hubnerite_shard,synth_cells,28148
-hubnerite_shard,timed_endpoints,14836
-hubnerite_shard,wire_length_um,174936
+hubnerite_shard,power_mw,22.6244
+hubnerite_shard,setup_slack_ns,0.01948
+hubnerite_shard,synth_cells,29953
+hubnerite_shard,timed_endpoints,16484
+hubnerite_shard,wire_length_um,184409

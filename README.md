@@ -25,73 +25,30 @@ south and west edges, and the crypto quarter empty at the north-east.
 
 ## Status
 
-The design is not signed off. Run 12 built both levels from an empty
-build folder with the frozen RTL and judged them by one `make signoff`
-(commit f4ec4bb: RTL of commit 84c6534, the flow of run 11 with the
-shard's core height fixed). The figures below come from that run
-(runs/12_frozen_rtl.rst) unless a row names another.
+The design is not signed off. Run 16 (runs/16_flow_changes.rst, commit
+2115de2) rebuilt both levels with the flow changes of runs 13 to 15 and a
+denser top grid. The shard now ends `signoff` with SIGNOFF PASS (27
+checks; setup +19.5 ps at SS, hold +7.7 ps at FF; rtl and electrical
+closed). The top stopped in global routing after its repairs with 179
+overflows (M4 and M6), which run 12 did not have; its cause is not yet
+found, so run 16 gives no top figure. The top's figures in the table
+below are still run 12's (runs/12_frozen_rtl.rst), and its open items
+(size, clocks, electrical, ir, levels) stay in `signoff/pending`.
 
 RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
 left for the crypto block. The shard's core is fixed with it at
-106.92 x 114.21 um, so that three shards and their channels fit the
-outline's height.
+106.92 x 114.21 um.
 
-The shard is routed and meets setup (+33.1 ps at SS) and hold (+10.2 ps
-at FF) on extracted wires. Its whole `signoff` run ends SIGNOFF FAIL: 25
-checks pass, electrical fails on 33 slew pins at FF (worst 344 ps against
-320, the loads of one placement buffer with 114 inputs), and rtl is open
-as before.
+Landed after run 16 and not yet run in a `make signoff`: the clock gating
+check (tests/clock_gating), which catches the five clock-gate mutants that
+sign-off's bench cannot see, since the bench may not reach inside the
+design. On run 12's floorplan, bumps wherever a pad fits and the 3.95 um
+M9 pitch took sign-off's top drop from 15.9 to 9.1 mV (VDD) against the
+top's 11.2 mV share (runs/16_flow_changes.rst).
 
-The top is routed with one marker left by the router (an M2 spacing
-between VDD and a clock delay net). On extracted wires it meets setup
-(+4.2 ps at SS) and hold (+8.5 ps at FF) for the first time, and flat
-timing across both levels passes (setup +4.2 ps, hold +2.2 ps on the reset
-branch into shard 0, which missed by 10.6 ps in run 11). Its whole
-`signoff` run ends SIGNOFF FAIL, and only because the pending row of slack
-no longer covers a miss: 24 checks pass, and size, clocks, electrical, ir
-and levels are open, each on its row in `signoff/pending` with its figure.
-Of the own checks, scan shift through every chain of both levels, the
-four-state check, flat timing, the design share, the power ratios and the
-IR drop pass.
-
-Five flow changes landed after run 12, each answering one of its misses
-or run 11's, and have not been through a `make signoff` yet. Each was
-tried alone against run 11's inputs, as its record says:
-
-- The shard's synthesis maps the transaction table's and wait queues'
-  arrays entry by entry and keeps every flop, so that each RTL register
-  has its own flop. The shard's rtl check passed on the synthesized
-  database (runs/13). The netlist grows to 29,953 cells and fills the
-  fixed core to 56.6%, above the 54% that the partition was sized at.
-- The shard's repairs keep 25% of slew in hand, where 15% left run 12's
-  33 slew pins.
-- The top's synthesis stores flops inverted, so that QN drives ports and
-  shards without an inverter: 27,952 cells against the 30,000 ceiling
-  (30,538 before), with placed setup +39.3 ps against +37.6 (runs/14).
-- The top's clock tree moves each register to the nearest leaf buffer of
-  its tree and each leaf buffer to its registers, in place of the
-  long-wire repair after the tree: on estimated wires the port registers
-  lie within 39.3 ps of the mean at SS and the worst clock-pin slew is
-  40.4 ps at TT (runs/15).
-- A repair stage on the routed, extracted top mends slew, setup and hold
-  and reroutes only the nets that it touched, and gives a delay cell to
-  each shard pin with under 25 ps of hold at FF. A trial on run 11's
-  routed top was stopped a third of the way through its detailed route to
-  free memory for run 12. On run 12's routed top its repair half changed
-  59 cells and 119 nets; its detailed route has not yet run there.
-
-The Murphi pipeline model now issues CLEAR_WAY and checks the way locks
-across it. `make model` passes, and its three new variants, each
-without part of the lock rules, fail as they must
-(doc/protocol_model.rst).
-
-The next work is a `make signoff` with these changes, which will take
-about an hour longer than run 12's 5 h 35 min with the repair stage; then
-sign-off's drop on the top (2.27% VDD against the top's 1.6%, with each
-shard's power at one node), and whatever the new run leaves. A pending
-row under which nothing fails is itself a failure of sign-off, as slack's
-was in run 12, so each row goes as soon as a run shows its miss closed.
+The next work is the top's global-route overflow, then a whole
+`make signoff`.
 
 The table gives each target with its figure and the run that measured
 it.
@@ -106,9 +63,9 @@ it.
 | Shard utilization at the start | 54% | 54.3% in the fixed core; 56.6% with the kept registers (run 13, not through the layout) | floorplan, run 12 | met in run 12; over with the landed change |
 | Shard setup slack at SS, extracted | 0 ps | +33.1 ps | run 12 | met |
 | Shard hold slack at FF, extracted | 0 ps | +10.2 ps | run 12 | met |
-| Shard slew and capacitance | Liberty and SDC limits | 33 slew pins at FF (worst 344 ps against 320), 25 at SS; no capacitance pin | shard sign-off, run 12 | open |
+| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, run 16 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | run 12 | met |
-| Shard RTL against final netlist (rtl) | match | 990 of 2,344 registers differ; passes on the synthesized database with the landed change (run 13) | shard sign-off, run 12 | open |
+| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, run 16 | met |
 | Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized, 51,481 final; 27,952 with the landed change (run 14, not through the layout) | size check, run 12 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +34.8 ps | run 12 | met |
 | Top setup and hold after the clock tree | 0 ps | +15.6 ps SS, +13.6 ps FF (estimated wires) | run 12 | met at that stage |
