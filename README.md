@@ -14,7 +14,7 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
 ![Routed shard](runs/pictures/shard_routed.png)
 
-The routed shard (run 12), as a placement picture: the eight 256x32 SRAMs
+The routed shard (run 16), as a placement picture: the eight 256x32 SRAMs
 along the north edge, the logic below them, and the pins on the south edge.
 
 ![Routed top](runs/pictures/top_routed.png)
@@ -58,24 +58,24 @@ it.
 | Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 12 | met |
 | Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 12 | met |
 | Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 12 | met |
-| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, run 12 | met |
-| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,148 synthesized, 26,938 final | run 12 | met |
-| Shard utilization at the start | 54% | 54.3% in the fixed core; 56.6% with the kept registers (run 13, not through the layout) | floorplan, run 12 | met in run 12; over with the landed change |
-| Shard setup slack at SS, extracted | 0 ps | +33.1 ps | run 12 | met |
-| Shard hold slack at FF, extracted | 0 ps | +10.2 ps | run 12 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, run 16 | met |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off, run 16 | met |
+| Shard utilization at the start | 54% | 56.5% in the fixed core, with one flop per RTL register (57.2% placed) | floorplan and sign-off, run 16 | over, a stated deviation forced by the fixed outline |
+| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, run 16 | met |
+| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, run 16 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, run 16 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | run 12 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, run 16 | met |
 | Shard RTL against final netlist (rtl) | match | passes | shard sign-off, run 16 | met |
 | Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized, 51,481 final; 27,952 with the landed change (run 14, not through the layout) | size check, run 12 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +34.8 ps | run 12 | met |
 | Top setup and hold after the clock tree | 0 ps | +15.6 ps SS, +13.6 ps FF (estimated wires) | run 12 | met at that stage |
-| Top global route | no overflow | none | run 12 | met |
+| Top global route | no overflow | 179 overflows after the repairs (M4 115, M6 60, M2 4); none in run 12 | run 16 | open |
 | Top detailed route | no violation | one marker left (M2 spacing, VDD to a clock delay net), 2 h 11 min on 12 threads | run 12 | open |
 | Top setup slack at SS, extracted | 0 ps | +4.2 ps | top sign-off, run 12 | met |
 | Top hold slack at FF, extracted | 0 ps | +8.5 ps | top sign-off, run 12 | met |
 | Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.395 ns at a long-wire buffer's input), no capacitance pin | top sign-off, run 12 | open |
 | Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 83.1 ps at SS (5 port registers over), clock-pin slew 70.0 ps at TT on 18 pins | top sign-off, run 12 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack's stale pending row; 24 checks pass; size, clocks, electrical, ir and levels open | run 12 | open |
+| Top sign-off | SIGNOFF PASS | not judged in run 16 (no routed top); run 12: 24 checks pass, size, clocks, electrical, ir and levels open | runs 12 and 16 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
 | Idle standard-cell power | at most 15% of full load | 5.2% of 62.7 mW | power ratio on both final netlists, run 12 | met |
 | Quarter-load standard-cell power | at most 40% of full load | 34.3% | power ratio on both final netlists, run 12 | met |
