@@ -171,9 +171,12 @@ top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
 # at the slice-gate enables, which the estimates after the tree had not
 # shown. Derating M2 and M3 over the hub left a few hundred gcells over
 # after 25 rounds of minutes each, so the platform's adjustments stand,
-# with 20 rounds and congestion allowed. Should the stock step stop on
-# overflow alone (GRT-0116), its guides are complete, and they are kept
-# when at most TOP_GRT_OVERFLOW gcells are over.
+# with 20 rounds and congestion allowed. The stock step allows congestion
+# in its first route only: after the design repair of run 16, its
+# incremental route stopped on 179 overflowed gcells (GRT-0232), a count
+# that the first route's limit would have passed. global_route.tcl takes
+# the stock step's order and allows congestion in every route, and the
+# route is kept when at most TOP_GRT_OVERFLOW gcells are over.
 TOP_GRT_OVERFLOW      = 400
 TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The repair at global route works to a wider setup margin than the stages
@@ -185,10 +188,10 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # margin, mostly scan paths (runs/11), so hold keeps the stages' 15 ps.
 TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
-top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh
+top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
-top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_RESULTS) $(TOP_WORK)/global_route.log $(TOP_GRT_OVERFLOW) \
-                            $(call top_final_orfs,do-5_1_grt SKIP_INCREMENTAL_REPAIR=0 $(TOP_GRT_MARGINS) \
+top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_REPORTS) $(TOP_GRT_OVERFLOW) \
+                            $(call top_final_run,$(TOP_FLOW_DIR)/global_route.tcl,5_1_grt,$(TOP_GRT_MARGINS) \
                             GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGUMENTS)")
 
 # Detailed route on those guides, and filler cells. It runs alone, on a

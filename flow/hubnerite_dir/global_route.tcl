@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl   Global route of the top, and repair on its parasitics
+# ---------------------------------------------------------------------------
+# The stock step's order (pin access, global route, design repair, detailed
+# placement, timing repair, detailed placement, power recovery), with one
+# difference: the incremental routes after each repair keep congestion, as
+# the first route does, in place of stopping on it (GRT-0232). Every
+# congestion report that the step writes is left in the reports folder, and
+# global_route.sh, which clears them before, counts the overflowed gcells of
+# the last one.
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+
+# Each incremental route, with its own congestion report
+proc incremental_route { report } {
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
+log_cmd pin_access
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Design repair, then legalization of what it moved
+repair_design_helper
+log_cmd global_route -start_incremental -allow_congestion
+log_cmd detailed_placement
+incremental_route congestion_post_repair_design.rpt
+
+# Timing repair, then legalization of what it moved
+log_cmd estimate_parasitics -global_routing
+repair_timing_helper
+log_cmd global_route -start_incremental -allow_congestion
+log_cmd detailed_placement
+incremental_route congestion_post_repair_timing.rpt
+
+log_cmd global_route -start_incremental -allow_congestion
+recover_power_helper
+incremental_route congestion_post_recover_power.rpt
+
+log_cmd estimate_parasitics -global_routing
+report_metrics 5 "global route"
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
