@@ -216,10 +216,21 @@ TOP_ECO_MARGINS       = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15
 top_eco_after        := route
 top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
 top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
+# In run 17 the repair's detailed route stopped in its third round, 45
+# minutes in, on a scan-enable pin without an access point (DRT-1231 at
+# g_pipeline[0].u_ingress.g_class[0].u_queue/g_entry[1].stored_data[2]).
+# Until that is mended, TOP_ROUTE_REPAIR = 0 passes the routed database on
+# unrepaired, as before run 17, and eco.txt says so.
+TOP_ROUTE_REPAIR     ?= 0
+top_eco_repair        = $(if $(filter 1,$(TOP_ROUTE_REPAIR)),\
+                        $(call top_final_run,$(TOP_FLOW_DIR)/eco.tcl,5_5_eco,ECO_THREADS=$(TOP_ROUTE_THREADS) \
+                            ECO_SDC=$(abspath $(TOP_SDC)) $(TOP_ECO_MARGINS)),\
+                        cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb && \
+                        echo "repair  not run (TOP_ROUTE_REPAIR = 0): 5_route.odb is the routed 5_3_fillcell.odb" \
+                            > $(TOP_REPORTS)/eco.txt)
 top_eco_command       = $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,5_4_timing,REPORT_DB=5_3_fillcell.odb \
                             REPORT_NAME=timing_routed REPORT_PARASITICS=extracted SDC_FILE=$(abspath $(TOP_SDC))) && \
-                        $(call top_final_run,$(TOP_FLOW_DIR)/eco.tcl,5_5_eco,ECO_THREADS=$(TOP_ROUTE_THREADS) \
-                            ECO_SDC=$(abspath $(TOP_SDC)) $(TOP_ECO_MARGINS))
+                        $(top_eco_repair)
 
 # Final database, netlist and GDS with the shards merged, timed on
 # extracted parasitics
