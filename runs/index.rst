@@ -34,6 +34,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 15   top, leaf buffers moved         clock tree  +24.8    n/r       +13.2   n/a       n/a    n/r       dcdf32f
 16   shard, all changes              GDS         +19.5    0         +7.7    0         0      4,111     2115de2
 16   top, all changes, M9 3.95 um    global rt.  n/r      n/r       n/r     179       n/a    n/r       2115de2
+17   shard, clean rebuild            GDS         +19.5    0         +7.7    0         0      4,111     d59f076
+17   top, congestion allowed         GDS         +6.4     0         -17.5   179       0      n/r       cc160b5
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -52,6 +54,8 @@ its global route before repair, which ended with none. Run 12's rows
 are read as those of run 11; the top's router left one marker. Runs 13
 to 15 are trials of one flow change each on run 11's inputs: run 13 a
 synthesis alone, run 14 through placement and run 15 through the clock
-tree on estimated wires.
+tree on estimated wires. Run 17's top row is read as run 12's, with its
+overflow from the first global route before repair (25 gcells after the
+repairs), and with the repair stage on the routed top not run.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

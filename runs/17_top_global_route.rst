@@ -1,0 +1,101 @@
+======================================================
+Run 17: congestion allowed after the global route's repairs
+======================================================
+
+Run 17 was one ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=7`` from
+an empty build folder, started at 17:41 at commit 787230c. The top's global
+route change (commit d59f076) landed at 18:20, while the shard's stages
+ran and before the top's build began; each lane of ``make signoff`` reads
+the Makefiles when it starts, so the top's build, its sign-off and the own
+checks ran with it. The shard's inputs are the same at both commits.
+
+Shard
+=====
+
+The shard's stages and its sign-off gave run 16's figures again:
+SIGNOFF PASS with 27 checks, setup +19.5 ps at SS, hold +7.7 ps at FF,
+29,953 synthesized cells, 22.62 mW. The shard took 44 minutes to its
+views and its sign-off 23 minutes.
+
+Top global route
+================
+
+Run 16's top stopped in global route. This run shows why: the first
+route already ends with overflow, the same 179 (M4 115, M6 60, M2 4) as
+run 16, and the stock step allows congestion in that route only. After
+design repair, its incremental route stopped on it (GRT-0232). The new
+step (flow/hubnerite_dir/global_route.tcl) keeps the stock step's order
+and allows congestion in every route; global_route.sh keeps the result
+when at most 400 gcells are over.
+
+::
+
+   Layer   Demand     Usage    Overflow (first route)
+   M2      578,810    28.5%      4
+   M3      630,995    24.0%      0
+   M4      545,568    27.3%    115
+   M5      262,325    13.4%      0
+   M6      245,865    18.1%     60
+   M7       28,318     2.0%      0
+
+The congestion reports put every overflowed gcell in one place: the west
+end of the channel between the first and second shard rows, x 0 to 50 um
+and y 200 to 250 um, where the register port's wires from the west edge
+meet the control registers and the hub's wires to the shards' register
+pins. The placed database already had 22 gcells over there (a global route
+of 3_place.odb with the flow's settings, 74 in all). After the first
+route 17 gcells were over, 28 after design repair and 25 after timing
+repair, where global route kept them.
+
+Design repair took 35 minutes (1,441 buffers, 811 nets) and timing repair
+19 minutes (setup +7.9 ps at the 70 ps margin, 269 hold buffers); the
+whole step took 58 minutes.
+
+A stale report can only make the step count too many gcells. The step
+writes its incremental routes' reports to the first route's file
+(congestion.rpt), whatever file name each is given, so the names of
+global_route.sh's list after the first were never written. The count of
+25 was read from that file, written by the last route with overflow.
+
+Top detailed route and repair
+=============================
+
+Detailed route on 12 threads converged in 77 minutes, with no violation
+left (30,698 > 6,484 > 4,870 > 260 > 24 > 5 > 5 > 0), 1,311,214 um of
+wire (M7 20,216 um). On the extracted routed top (timing_routed.txt),
+setup was +6.4 ps at SS, hold -17.5 ps at FF on 29 endpoints, and 37 pins
+over their slew limits.
+
+The repair stage (flow/hubnerite_dir/eco.tcl) ran further than before.
+On the extracted routed top it inserted 62 buffers and resized one cell
+for 80 slew violations, resized one cell for setup, and inserted 54 hold
+buffers; legalization moved cells by at most 21.8 um. Its detailed route
+of the touched nets, with every other wire kept, read 3,834 violations
+after its first round and 1,271 after its second, and stopped in its
+third at 21:57, 45 minutes in, on a pin without an access point:
+
+::
+
+   [ERROR DRT-1231] Pin g_pipeline\[0\].u_ingress.g_class\[0\].u_queue/
+   g_entry\[1\].stored_data\[2\]$_DFF_P_/SE does not have access point
+
+The cause has not been found. ``make signoff`` went on to its last lane,
+whose sign-off and scan shift targets each started the failed stage
+again, side by side in one build folder; the run was stopped at 22:21.
+The repair stage is now off by default (TOP_ROUTE_REPAIR = 0, commit
+cc160b5): the routed database passes on unrepaired, as up to run 12, and
+eco.txt says so. ``make signoff`` was started again at 22:23 at that
+commit; every stage up to the top's detailed route and the shard's stages
+were taken over unchanged.
+
+The final stage on the unrepaired routed top read the same figures as
+the routed report: setup +6.4 ps at SS, hold -17.5 ps at FF on 29
+endpoints (TNS -236.2 ps), 37 slew pins, no capacitance pin. The clock
+pins of the core_clk registers spread over 249.7 ps at SS (680.3 to
+929.9 ps), against 168.8 ps after the tree on estimated wires.
+
+Sign-off of the top
+===================
+
+The top's sign-off and the project's own checks started after the
+views; their results follow in this record when they end.

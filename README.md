@@ -19,36 +19,36 @@ along the north edge, the logic below them, and the pins on the south edge.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 12, the final report's routing picture): the eight
+The routed top (run 17, the final report's routing picture): the eight
 shards in an L, the hub along the south edge, the pipeline ports on the
 south and west edges, and the crypto quarter empty at the north-east.
 
 ## Status
 
-The design is not signed off. Run 16 (runs/16_flow_changes.rst, commit
-2115de2) rebuilt both levels with the flow changes of runs 13 to 15 and a
-denser top grid. The shard now ends `signoff` with SIGNOFF PASS (27
-checks; setup +19.5 ps at SS, hold +7.7 ps at FF; rtl and electrical
-closed). The top stopped in global routing after its repairs with 179
-overflows (M4 and M6), which run 12 did not have; its cause is not yet
-found, so run 16 gives no top figure. The top's figures in the table
-below are still run 12's (runs/12_frozen_rtl.rst), and its open items
-(size, clocks, electrical, ir, levels) stay in `signoff/pending`.
+The design is not signed off. Run 17 (runs/17_top_global_route.rst,
+commits d59f076 and cc160b5) is one `make signoff` from an empty build
+folder, the first since run 12 to route the top. The shard ends `signoff`
+with SIGNOFF PASS (27 checks), with run 16's figures. The top's first
+global route ends with an overflow of 179 tracks (M4 115, M6 60, M2 4) in
+17 gcells, all at the west end of the channel between the first two
+shard rows; global route now allows that
+congestion after its repairs, and detailed route left no violation. The
+repair stage on the routed top stopped on a pin without an access point
+(DRT-1231) and is off until mended, so the routed top keeps a hold miss
+of 17.5 ps at FF on 29 endpoints and 37 slew pins in its own timing
+report. The top's sign-off and the own checks of run 17 were running when
+this was written; until they end, the top's sign-off rows below are run
+12's, and its open items (size, clocks, electrical, ir, levels) stay in
+`signoff/pending`.
 
 RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
 left for the crypto block. The shard's core is fixed with it at
 106.92 x 114.21 um.
 
-Landed after run 16 and not yet run in a `make signoff`: the clock gating
-check (tests/clock_gating), which catches the five clock-gate mutants that
-sign-off's bench cannot see, since the bench may not reach inside the
-design. On run 12's floorplan, bumps wherever a pad fits and the 3.95 um
-M9 pitch took sign-off's top drop from 15.9 to 9.1 mV (VDD) against the
-top's 11.2 mV share (runs/16_flow_changes.rst).
-
-The next work is the top's global-route overflow, then a whole
-`make signoff`.
+The next work is the repair stage on the routed top (DRT-1231), the
+top's hold and slew misses, and the congestion at the west end of the
+first channel.
 
 The table gives each target with its figure and the run that measured
 it.
@@ -69,8 +69,9 @@ it.
 | Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized, 51,481 final; 27,952 with the landed change (run 14, not through the layout) | size check, run 12 | open |
 | Top placed setup slack at SS | at least -62 ps at placement | +34.8 ps | run 12 | met |
 | Top setup and hold after the clock tree | 0 ps | +15.6 ps SS, +13.6 ps FF (estimated wires) | run 12 | met at that stage |
-| Top global route | no overflow | 179 overflows after the repairs (M4 115, M6 60, M2 4); none in run 12 | run 16 | open |
-| Top detailed route | no violation | one marker left (M2 spacing, VDD to a clock delay net), 2 h 11 min on 12 threads | run 12 | open |
+| Top global route | no overflow | overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells after the first route, 25 gcells after the repairs, all at the west end of the first channel; kept for detailed route | run 17 | open |
+| Top detailed route | no violation | none left after 8 rounds, 77 minutes on 12 threads | run 17 | met |
+| Top repair on the routed database | runs to its end | stopped in its detailed route on a pin without access (DRT-1231); off since | run 17 | open |
 | Top setup slack at SS, extracted | 0 ps | +4.2 ps | top sign-off, run 12 | met |
 | Top hold slack at FF, extracted | 0 ps | +8.5 ps | top sign-off, run 12 | met |
 | Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.395 ns at a long-wire buffer's input), no capacitance pin | top sign-off, run 12 | open |
@@ -120,9 +121,10 @@ Build results go to `build/`, which is not committed. Stages rerun when
 the content of their inputs changes. Every flow stage runs on a fixed
 thread count, since the placer and router give other results at another
 count: eight, and twelve for the top's detailed route, which runs alone.
-The top's route ends with a repair stage on the routed, extracted
+The top's route can end with a repair stage on the routed, extracted
 database, which reroutes only the nets that it changes and takes about
-20 GB of memory.
+20 GB of memory. It is off (`TOP_ROUTE_REPAIR=1` turns it on), since its
+detailed route stopped on a pin without an access point in run 17.
 
 ## Documents
 
