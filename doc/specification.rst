@@ -1212,18 +1212,24 @@ The stages of the implementation are listed in the following table.
 =====================  =========================  =========================
 Stage                  Shard                      Top
 =====================  =========================  =========================
-Synthesis              built, scan flops mapped   built, scan flops mapped
-Floorplan, power grid  built                      built
-Placement              built, setup met at SS     built, setup met at SS
+Synthesis              29,953 cells, one flop     27,952 cells counted,
+                       per RTL register           flops stored inverted
+Floorplan, power grid  built, 56.5% of the fixed  built, bumps wherever a
+                       core                       pad fits, M9 at 3.95 um
+Placement              built, setup met at SS     built, +39.3 ps at SS
 Scan stitching         built, four chains         built, five chains
-Clock tree             built, 274 ps mean         built, setup -158 ps and
-                       insertion at SS            hold -110 ps, hold not
-                                                  repaired
-Routing, GDS           built, setup +14 ps and    global route not
-                       hold +13 ps extracted      converged
-Views                  from the routed shard,     not built
-                       one corner a session
-Sign-off               all checks but rtl pass    not run
+Clock tree             built                      built, +26.4 ps SS and
+                                                  +15.0 ps FF (estimated)
+Global route           no overflow                overflow in 17 gcells at
+                                                  the first channel's west
+                                                  end, kept for detailed
+                                                  route
+Detailed route, GDS    no violation, +19.5 ps SS  no violation, +6.4 ps SS
+                       and +7.7 ps FF extracted   and -17.5 ps FF extracted
+Repair after routing   not used                   off: stopped on a pin
+                                                  without access (DRT-1231)
+Views                  one corner a session       one corner a session
+Sign-off               SIGNOFF PASS               open (see the README)
 =====================  =========================  =========================
 
-The figures are those of run 06 for the shard and run 07 for the top.
+The figures are those of run 17.

@@ -97,5 +97,70 @@ pins of the core_clk registers spread over 249.7 ps at SS (680.3 to
 Sign-off of the top
 ===================
 
-The top's sign-off and the project's own checks started after the
-views; their results follow in this record when they end.
+The top's sign-off (--record, 7 jobs) ran from 22:45 to 23:52 beside the
+own checks.
+
+::
+
+   SIGNOFF FAIL hubnerite_dir (not signed off): 24 passed; failed: size,
+   slack, levels; open: ir, clocks, electrical; not applicable: frozen,
+   antenna, faults, record
+
+Size and levels failed only because their pending rows covered nothing:
+size counts 27,952 cells now that flops are stored inverted, and levels
+passes with the shard's passing run. Both rows were removed.
+
+==============================  =================  =====================
+Figure                          Run 12             Run 17
+==============================  =================  =====================
+counted cells (size)            30,538             27,952
+setup slack at SS               +4.2 ps            +6.4 ps
+hold slack at FF                +8.5 ps            -17.5 ps, 30 endpoints
+slew pins at SS                 37, worst 0.395    37, worst 0.681 ns
+port skew at SS                 83.1 ps            152.7 ps
+clock-pin slew                  70.0 ps at TT      met
+sign-off drop VDD / VSS         2.27% / 1.87%      1.87% / met
+power                           192.5 mW           196.0 mW
+wire                            1,331,440 um       1,311,210 um
+mutants (all, control)          27/30, 19/20       27/30, 19/20
+coverage (lines, branches)      99.6%, 99.3%       99.6%, 99.3%
+==============================  =================  =====================
+
+The hold misses are scan paths (QN to SI) from the egress flops to the
+ingress and register-port flops, in both modes; the repair stage that is
+now off was written for them. The worst slew pins are a flop's scan
+input in the clock control (u_clock_control.g_shard[5].release_count[0])
+and a long-wire buffer in the response crossbar. Port skew is worst at
+the reset branch flop of shard 7 (882.7 ps against the mean of 729.9 at
+SS); the spread of the core_clk registers grew from 168.8 ps after the
+tree to 249.6 ps on extracted wires. The sign-off drop is now worst at a
+clock delay buffer near the hub's middle (242.46, 125.55 um), 13.1 mV,
+and no longer at a shard.
+
+Own checks
+==========
+
+==================  ======  ====================================================
+Check               Result  Figures
+==================  ======  ====================================================
+four-state          pass    no control output unknown after reset
+clock gating        pass    2,918 core cycles; 14,000 gate cycles running,
+                            41,616 stopped
+scan shift, shard   pass    4 chains, 806 bits, none wrong
+scan shift, top     pass    37 chains, 41,540 bits, none wrong
+flat timing         fail    setup +6.4 ps at SS; hold -17.5 ps at FF (the
+                            top's scan paths), -0.9, -0.5 and -0.2 ps on
+                            three paths between shard 4 and the top
+design share        pass    SLVT shard 0.7%, top 1.9%; utilization shard
+                            56.7%, top 48.2%
+power ratio         pass    idle 6.1%, quarter 34.8% of 66.3 mW
+IR drop             fail    top VDD 2.14% (15.0 mV) against 2.0%; top VSS
+                            1.76%; shard 0.26% and 0.32%; sums 2.40% and
+                            2.08% against 3.0%
+==================  ======  ====================================================
+
+The own IR drop on the top's VDD grew from 1.87% (run 12) to 2.14% with
+the thinner, denser M9 straps, while sign-off's drop fell from 2.27% to
+1.87%. Sign-off draws each shard's current at the middle of its M6 pins;
+the own check models the shards otherwise (scripts/ir_drop.py). The cause
+of the own check's rise has not been studied.

@@ -27,19 +27,27 @@ south and west edges, and the crypto quarter empty at the north-east.
 
 The design is not signed off. Run 17 (runs/17_top_global_route.rst,
 commits d59f076 and cc160b5) is one `make signoff` from an empty build
-folder, the first since run 12 to route the top. The shard ends `signoff`
-with SIGNOFF PASS (27 checks), with run 16's figures. The top's first
-global route ends with an overflow of 179 tracks (M4 115, M6 60, M2 4) in
-17 gcells, all at the west end of the channel between the first two
-shard rows; global route now allows that
-congestion after its repairs, and detailed route left no violation. The
-repair stage on the routed top stopped on a pin without an access point
-(DRT-1231) and is off until mended, so the routed top keeps a hold miss
-of 17.5 ps at FF on 29 endpoints and 37 slew pins in its own timing
-report. The top's sign-off and the own checks of run 17 were running when
-this was written; until they end, the top's sign-off rows below are run
-12's, and its open items (size, clocks, electrical, ir, levels) stay in
-`signoff/pending`.
+folder, the first since run 12 to route the top and to run every check
+at both levels. The shard ends `signoff` with SIGNOFF PASS (27 checks),
+with run 16's figures. The top's first global route ends with an
+overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells, all at the west end
+of the channel between the first two shard rows; global route now allows
+that congestion after its repairs, and detailed route left no violation.
+The repair stage on the routed top stopped on a pin without an access
+point (DRT-1231) and is off until mended.
+
+The top's sign-off ends SIGNOFF FAIL. Size (27,952 counted cells) and
+levels are closed, and their pending rows were removed after the run. Its
+misses, each in `signoff/pending` with its figure, are hold at FF (-17.5
+ps on 30 scan endpoints), slew (37 pins at SS), port skew (152.7 ps at
+SS) and the sign-off drop (1.87% VDD against 1.6%). Of the own checks,
+flat timing (the same hold paths) and the own IR drop (top VDD 2.14%
+against 2.0%) fail; the four-state, clock gating, scan shift, design
+share and power ratio checks pass. The fault targets of the clock gating
+and scan shift checks saw their checks fail; those of flat timing, design
+share, power ratio and IR drop, and a second whole run of the top's
+sign-off with the pending rows as they now stand, were still running at
+this commit (runs/17_top_global_route.rst).
 
 RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
@@ -55,42 +63,42 @@ it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 12 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 12 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 12 | met |
-| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, run 16 | met |
-| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off, run 16 | met |
-| Shard utilization at the start | 54% | 56.5% in the fixed core, with one flop per RTL register (57.2% placed) | floorplan and sign-off, run 16 | over, a stated deviation forced by the fixed outline |
-| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, run 16 | met |
-| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, run 16 | met |
-| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, run 16 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, run 16 | met |
-| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, run 16 | met |
-| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,538 synthesized, 51,481 final; 27,952 with the landed change (run 14, not through the layout) | size check, run 12 | open |
-| Top placed setup slack at SS | at least -62 ps at placement | +34.8 ps | run 12 | met |
-| Top setup and hold after the clock tree | 0 ps | +15.6 ps SS, +13.6 ps FF (estimated wires) | run 12 | met at that stage |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 17 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 17 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 17 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 and 17 | met |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off, runs 16 and 17 | met |
+| Shard utilization at the start | 54% | 56.5% in the fixed core, with one flop per RTL register (57.2% placed) | floorplan and sign-off, runs 16 and 17 | over, a stated deviation forced by the fixed outline |
+| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 and 17 | met |
+| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 and 17 | met |
+| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 and 17 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 and 17 | met |
+| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 and 17 | met |
+| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,660 final | top sign-off and design share, run 17 | met |
+| Top placed setup slack at SS | at least -62 ps at placement | +39.3 ps | run 17 | met |
+| Top setup and hold after the clock tree | 0 ps | +26.4 ps SS, +15.0 ps FF (estimated wires) | run 17 | met at that stage |
 | Top global route | no overflow | overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells after the first route, 25 gcells after the repairs, all at the west end of the first channel; kept for detailed route | run 17 | open |
 | Top detailed route | no violation | none left after 8 rounds, 77 minutes on 12 threads | run 17 | met |
 | Top repair on the routed database | runs to its end | stopped in its detailed route on a pin without access (DRT-1231); off since | run 17 | open |
-| Top setup slack at SS, extracted | 0 ps | +4.2 ps | top sign-off, run 12 | met |
-| Top hold slack at FF, extracted | 0 ps | +8.5 ps | top sign-off, run 12 | met |
-| Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.395 ns at a long-wire buffer's input), no capacitance pin | top sign-off, run 12 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 83.1 ps at SS (5 port registers over), clock-pin slew 70.0 ps at TT on 18 pins | top sign-off, run 12 | open |
-| Top sign-off | SIGNOFF PASS | not judged in run 16 (no routed top); run 12: 24 checks pass, size, clocks, electrical, ir and levels open | runs 12 and 16 | open |
+| Top setup slack at SS, extracted | 0 ps | +6.4 ps | top sign-off, run 17 | met |
+| Top hold slack at FF, extracted | 0 ps | -17.5 ps on 30 scan endpoints (egress to ingress and register flops), both modes | top sign-off, run 17 | open |
+| Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.681 ns at a flop's scan input, 0.673 ns at a long-wire buffer), no capacitance pin | top sign-off, run 17 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 152.7 ps at SS (94 of 1080 port registers over); clock-pin slew met | top sign-off, run 17 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (hold), electrical, clocks and ir open; size and levels closed, so their pending rows failed until removed | top sign-off, run 17 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Idle standard-cell power | at most 15% of full load | 5.2% of 62.7 mW | power ratio on both final netlists, run 12 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.3% | power ratio on both final netlists, run 12 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.25% VDD, 0.24% VSS; top 1.87% VDD, 1.90% VSS; sum 2.12% VDD, 2.14% VSS | IR drop own check, run 12 | met |
-| Static IR drop in sign-off, full load | top's share 1.6% | 2.27% VDD, 1.87% VSS, each shard's power at one node | sign-off ir, run 12 | open |
-| Flat timing across both levels | no setup or hold miss | setup +4.2 ps at SS, hold +2.2 ps at FF (the reset branch into shard 0) | flat timing, run 12 | met |
-| SLVT share | at most 35% of cells | shard 0.5%, top 2.2% (both final) | design share, run 12 | met |
-| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 44,836 bits; none wrong | scan shift, run 12 | met |
+| Idle standard-cell power | at most 15% of full load | 6.1% of 66.3 mW | power ratio on both final netlists, run 17 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 17 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 2.14% VDD, 1.76% VSS; sum 2.40% VDD, 2.08% VSS | IR drop own check, run 17 | open (top VDD) |
+| Static IR drop in sign-off, full load | top's share 1.6% | 1.87% VDD (13.1 mV at a clock delay buffer near the hub's middle); VSS met | sign-off ir, run 17 | open |
+| Flat timing across both levels | no setup or hold miss | setup +6.4 ps at SS; hold -17.5 ps at FF (the top's scan paths), and -0.9 ps from u_shard4 into the register port | flat timing, run 17 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.9% (both final) | design share, run 17 | met |
+| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 17 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 12).
+netlist in all eight places (run 17).
 
 ## Tools
 
