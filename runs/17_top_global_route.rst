@@ -164,3 +164,18 @@ the thinner, denser M9 straps, while sign-off's drop fell from 2.27% to
 1.87%. Sign-off draws each shard's current at the middle of its M6 pins;
 the own check models the shards otherwise (scripts/ir_drop.py). The cause
 of the own check's rise has not been studied.
+
+After the run
+=============
+
+- global_route.sh counted the first report name that exists last in the
+  step's order. Since every route writes to congestion.rpt, it now counts
+  the newest of the reports (commit after 72fa47c); on run 17 both read
+  the same file. The guard was seen to fail on a report over its limit, on
+  a newer report over its limit, and on an unreadable report, and to pass
+  with no report written.
+- All four fault targets of the own checks that run after the top's
+  sign-off (flat timing, design share, power ratio, IR drop) saw their
+  checks fail on every damaged input; so did those of clock gating and
+  scan shift. ``make signoff`` ended at 00:14 with three failed steps:
+  the top's sign-off, flat timing and IR drop.

@@ -5,12 +5,14 @@
 # $1 reports folder, $2 most overflowed gcells that detailed route is left
 # to take on. The rest of the command line runs global_route.tcl.
 #
-# Global route writes a congestion report only for a route that ends with
-# overflow: the first route, and each incremental route after a repair
-# whose rerouted nets leave overflow. An incremental route with nothing to
-# reroute writes none and changes nothing. So the last report written, in
-# the order of the steps, lists the gcells still over; with none written,
-# no step ended with overflow.
+# Global route writes a congestion report only when a route ends with
+# overflow. The incremental routes after each repair write theirs to the
+# first route's file, congestion.rpt, whatever file they are given (run 17),
+# and an incremental route with nothing to reroute writes none. So the
+# newest of the step's reports lists the gcells still over; with none
+# written, no route ended with overflow. A report left by an earlier route
+# that a later one, ending without overflow, did not replace can only count
+# too many gcells, never too few.
 set -uo pipefail
 reports=$1
 allowed=$2
@@ -31,7 +33,7 @@ fi
 
 last=""
 for report in $steps; do
-    if [ -e "$reports/$report" ]; then
+    if [ -e "$reports/$report" ] && { [ -z "$last" ] || [ "$reports/$report" -nt "$reports/$last" ]; }; then
         last=$report
     fi
 done

@@ -5,14 +5,15 @@
 # placement, timing repair, detailed placement, power recovery), with one
 # difference: the incremental routes after each repair keep congestion, as
 # the first route does, in place of stopping on it (GRT-0232). Every
-# congestion report that the step writes is left in the reports folder, and
-# global_route.sh, which clears them before, counts the overflowed gcells of
-# the last one.
+# congestion report is left in the reports folder, and global_route.sh,
+# which clears them before, counts the overflowed gcells of the newest.
+# The incremental routes name their own report files, but global route
+# wrote every report to the first route's congestion.rpt (run 17).
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
-# Each incremental route, with its own congestion report
+# Each incremental route, naming its own congestion report
 proc incremental_route { report } {
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/$report
