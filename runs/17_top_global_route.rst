@@ -170,7 +170,7 @@ After the run
 
 - global_route.sh counted the first report name that exists last in the
   step's order. Since every route writes to congestion.rpt, it now counts
-  the newest of the reports (commit after 72fa47c); on run 17 both read
+  the newest of the reports (commit fa37383); on run 17 both read
   the same file. The guard was seen to fail on a report over its limit, on
   a newer report over its limit, and on an unreadable report, and to pass
   with no report written.
