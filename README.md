@@ -53,9 +53,11 @@ RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 left for the crypto block. The shard's core is fixed with it at
 106.92 x 114.21 um.
 
-The next work is the repair stage on the routed top (DRT-1231), the
-top's hold and slew misses, and the congestion at the west end of the
-first channel.
+The next work is the repair stage on the routed top (DRT-1231), which
+was written for the hold and slew misses; the port skew, which grew from
+83.1 ps in run 12 to 152.7 ps, its cause not yet read; the top's VDD drop
+in both IR checks; and the congestion at the west end of the first
+channel.
 
 The table gives each target with its figure and the run that measured
 it.
