@@ -179,3 +179,17 @@ After the run
   checks fail on every damaged input; so did those of clock gating and
   scan shift. ``make signoff`` ended at 00:14 with three failed steps:
   the top's sign-off, flat timing and IR drop.
+
+Second sign-off of the top
+==========================
+
+With the pending rows as they now stand, ``signoff run
+signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir_pending -j 8``
+ran again on run 17's build from 23:58 to 00:56, without --record:
+
+::
+
+   SIGNOFF OPEN hubnerite_dir (not signed off): 27 passed; open: ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, faults
+
+Its record check compared 25 figures with runs/signoff.csv and passed.

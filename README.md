@@ -44,9 +44,10 @@ SS) and the sign-off drop (1.87% VDD against 1.6%). Of the own checks,
 flat timing (the same hold paths) and the own IR drop (top VDD 2.14%
 against 2.0%) fail; the four-state, clock gating, scan shift, design
 share and power ratio checks pass, and every own check's fault target
-saw its check fail. A second whole run of the top's sign-off with the
-pending rows as they now stand was still running at this commit
-(runs/17_top_global_route.rst).
+saw its check fail. A second whole run of the top's sign-off on run 17's
+build, with the pending rows as they now stand, ended SIGNOFF OPEN: 27
+checks pass, and ir, slack, clocks and electrical fail only on pending
+rows (runs/17_top_global_route.rst).
 
 RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
@@ -85,7 +86,7 @@ it.
 | Top hold slack at FF, extracted | 0 ps | -17.5 ps on 30 scan endpoints (egress to ingress and register flops), both modes | top sign-off, run 17 | open |
 | Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.681 ns at a flop's scan input, 0.673 ns at a long-wire buffer), no capacitance pin | top sign-off, run 17 | open |
 | Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 152.7 ps at SS (94 of 1080 port registers over); clock-pin slew met | top sign-off, run 17 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack (hold), electrical, clocks and ir open; size and levels closed, so their pending rows failed until removed | top sign-off, run 17 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the run (24 pass; size and levels closed, their rows removed); SIGNOFF OPEN on the second run: 27 pass, slack (hold), electrical, clocks and ir open | top sign-off, run 17 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
 | Idle standard-cell power | at most 15% of full load | 6.1% of 66.3 mW | power ratio on both final netlists, run 17 | met |
 | Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 17 | met |
