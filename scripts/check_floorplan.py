@@ -26,7 +26,7 @@ except ImportError:
 
 # The top's floorplan generator names the hub units by the same rule
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow" / "hubnerite_dir"))
-from floorplan import hub_unit  # noqa: E402
+from floorplan import hub_unit, unit_box  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Targets
@@ -66,7 +66,7 @@ TIE_PATTERN   = re.compile(r"^TIE")
 PIPE_PORTS = [("pipe_req_valid", 1), ("pipe_req_class", 1), ("pipe_req_data", 64), ("pipe_req_credit", 2),
               ("pipe_rsp_valid", 1), ("pipe_rsp_data", 64), ("pipe_rsp_credit", 1)]
 CSR_PORTS  = ["csr_req", "csr_write", "csr_addr", "csr_wdata", "csr_ack", "csr_rdata"]
-WEST_SOUTH = ["core_clk", "core_rst_n", "reg_clk", "reg_rst_n", "scan_en", "test_mode", "scan_in", "scan_out"]
+WEST_CONTROL = ["core_clk", "core_rst_n", "reg_clk", "reg_rst_n", "scan_en", "test_mode", "scan_in", "scan_out"]
 
 
 class Report:
@@ -525,7 +525,7 @@ def check_top(block, report, settings, plan):
     for inst in standard_cells(block):
         unit = hub_unit(inst.getName())
         if unit is not None:
-            members.setdefault("centre" if unit[0] == "centre" else f"port{unit[1]}", []).append(inst)
+            members.setdefault(unit_box(unit), []).append(inst)
     outside = []
     for name, box in plan["hub"]["boxes"].items():
         cells = members.get(name, [])
@@ -537,8 +537,7 @@ def check_top(block, report, settings, plan):
                  "; ".join(outside) if outside else
                  f"at least {HUB_INSIDE:.0%} of each unit's cells inside its box, {len(members)} units")
 
-    # Pins: pipelines south in order, csr west north, the rest west south
-    half = die[3] / 2
+    # Pipeline pins south in pipeline order
     previous = None
     order = []
     for index in range(PIPELINES):
@@ -560,21 +559,26 @@ def check_top(block, report, settings, plan):
     report.check(not order, "pipeline pins south in pipeline order",
                  "; ".join(order[:3]) if order else f"{PIPELINES} pipelines west to east, bits of each together")
 
+    # West edge beside the hub, the register port above the test pins
+    hub_top = min(slot[1] for slot in plan["slots"])
+    control_top = None
+    misplaced = []
+    for name in WEST_CONTROL:
+        for bterm in port_bits(block, name):
+            edge, box = pin_edge(block, bterm)
+            if edge != "west" or box[3] > hub_top:
+                misplaced.append(bterm.getName())
+            else:
+                control_top = max(box[3], control_top or box[3])
+    report.check(not misplaced, "clocks, resets and scan on the west edge beside the hub",
+                 f"{len(misplaced)} pins elsewhere" + (f", first {misplaced[0]}" if misplaced else ""))
     misplaced = []
     for name in CSR_PORTS:
         for bterm in port_bits(block, name):
             edge, box = pin_edge(block, bterm)
-            if edge != "west" or box[1] < half:
+            if edge != "west" or box[3] > hub_top or (control_top is not None and box[1] < control_top):
                 misplaced.append(bterm.getName())
-    report.check(not misplaced, "register port on the west edge, north part",
-                 f"{len(misplaced)} pins elsewhere" + (f", first {misplaced[0]}" if misplaced else ""))
-    misplaced = []
-    for name in WEST_SOUTH:
-        for bterm in port_bits(block, name):
-            edge, box = pin_edge(block, bterm)
-            if edge != "west" or box[3] > half:
-                misplaced.append(bterm.getName())
-    report.check(not misplaced, "clocks, resets and scan on the west edge, south part",
+    report.check(not misplaced, "register port on the west edge beside the hub",
                  f"{len(misplaced)} pins elsewhere" + (f", first {misplaced[0]}" if misplaced else ""))
 
 

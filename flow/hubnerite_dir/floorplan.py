@@ -60,6 +60,12 @@ INDEX_PATTERN = re.compile(r"\[(\d+)\]|_(\d+)(?=$|[._\[])")
 PORT_REGISTERS = re.compile(r"u_ingress[./](input_valid|input_class|input_data|pipe_req_credit)"
                             r"|u_egress[./](pipe_rsp_valid|pipe_rsp_data|credit_returned|u_load_gate)")
 
+# The register port and its registers stand at the hub's west end, beside
+# their pins. Left free, the placer drew them into the west end of the
+# channel between the first two shard rows, whose first global route then
+# overflowed in 17 gcells (runs/17).
+REGISTER_UNITS = re.compile(r"^u_(register_port|register_sync|control_registers)[./]")
+
 
 def stop(message):
     # openroad -python turns sys.exit into a traceback, so leave directly
@@ -132,6 +138,8 @@ def pin_depth(master, dbu):
 
 def hub_unit(name):
     plain = name.replace("\\", "")
+    if REGISTER_UNITS.search(plain):
+        return ("registers", None)
     found = UNIT_PATTERN.search(plain)
     if not found:
         return None
@@ -146,7 +154,7 @@ def hub_unit(name):
 
 
 def cell_areas(block, dbu):
-    areas = {"top": 0.0, "centre": 0.0}
+    areas = {"top": 0.0, "centre": 0.0, "registers": 0.0}
     for index in range(PIPELINES):
         areas[f"port{index}"] = 0.0
     for inst in block.getInsts():
@@ -158,9 +166,13 @@ def cell_areas(block, dbu):
         unit = hub_unit(inst.getName())
         if unit is None:
             continue
-        kind, index = unit
-        areas["centre" if kind == "centre" else f"port{index}"] += area
+        areas[unit_box(unit)] += area
     return areas
+
+
+def unit_box(unit):
+    kind, index = unit
+    return kind if index is None else f"port{index}"
 
 
 # ---------------------------------------------------------------------------
@@ -219,6 +231,9 @@ def derive_outline(shard_width, shard_height, areas):
         boxes[f"port{index}"] = [round(left, 3), EDGE_MARGIN, round(left + segment, 3), round(port_top, 3)]
     boxes["centre"] = [round(half_width - centre_width / 2, 3), round(port_top, 3),
                        round(half_width + centre_width / 2, 3), round(port_top + centre_tier, 3)]
+    register_width = snap_up(max(HUB_MINIMUM, areas["registers"] / (centre_tier * PORT_UTIL)), 2 * SITE_WIDTH)
+    boxes["registers"] = [round(core_x, 3), round(port_top, 3), round(core_x + register_width, 3),
+                          round(port_top + centre_tier, 3)]
 
     return {
         "die": [0.0, 0.0, round(die_width, 3), round(die_height, 3)],
@@ -354,18 +369,20 @@ def place_pins(design, block, plan):
         for name, x in spread(pipeline_pins(block, index), start, start + segment - 2.0, SOUTH_LAYER):
             commands.append((name, SOUTH_LAYER, x, PIN_LENGTH / 2, PIN_WIDTH, PIN_LENGTH))
 
-    # Register port, west edge, north part
-    csr = []
-    for name in ("csr_req", "csr_write", "csr_addr", "csr_wdata", "csr_ack", "csr_rdata"):
-        csr += port_bits(block, name)
-    for name, y in spread(csr, die_height / 2, die_height - EDGE_MARGIN - 1.0, WEST_LAYER):
-        commands.append((name, WEST_LAYER, PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
-
-    # Clocks, resets and scan, west edge, south part
+    # West edge beside the hub: clocks, resets and scan low, the register
+    # port above them, level with the register box
+    hub_top = plan["slots"][0][1]
+    register_bottom = plan["hub"]["boxes"]["registers"][1]
     control = []
     for name in ("core_clk", "core_rst_n", "reg_clk", "reg_rst_n", "test_mode", "scan_en", "scan_in", "scan_out"):
         control += port_bits(block, name)
-    for name, y in spread(control, EDGE_MARGIN + 1.0, die_height / 2 - 1.0, WEST_LAYER):
+    csr = []
+    for name in ("csr_req", "csr_write", "csr_addr", "csr_wdata", "csr_ack", "csr_rdata"):
+        csr += port_bits(block, name)
+    split = register_bottom + (hub_top - register_bottom) * len(control) / (len(control) + len(csr))
+    for name, y in spread(control, EDGE_MARGIN + 1.0, split - 0.5, WEST_LAYER):
+        commands.append((name, WEST_LAYER, PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
+    for name, y in spread(csr, split + 0.5, hub_top - 1.0, WEST_LAYER):
         commands.append((name, WEST_LAYER, PIN_LENGTH / 2, y, PIN_LENGTH, PIN_WIDTH))
 
     placed = {name for name, *_ in commands}

@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from floorplan import PIPELINES, hub_unit, open_database, stop, to_dbu  # noqa: E402
+from floorplan import hub_unit, open_database, stop, to_dbu, unit_box  # noqa: E402
 
 
 # Each unit's cells are spread evenly over its box in the order that global
@@ -73,9 +73,8 @@ def main():
         unit = hub_unit(inst.getName())
         if unit is None or inst.getMaster().isBlock() or not inst.isPlaced():
             continue
-        kind, index = unit
-        members["centre" if kind == "centre" else f"port{index}"].append(inst)
-    if len(members) != PIPELINES + 1 or not all(members.values()):
+        members[unit_box(unit)].append(inst)
+    if not all(members.values()):
         stop(f"a hub unit has no cells by name: { {name: len(cells) for name, cells in members.items()} }")
 
     for name, box in plan["hub"]["boxes"].items():

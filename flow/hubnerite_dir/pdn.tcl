@@ -19,12 +19,18 @@ define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.0
-# The M8 pitch is a sixteenth of the shard rows' 129.33 um pitch, so that a
-# VDD and a VSS strap run in each channel between the shard rows. On the
-# 12.5 um mesh, pdngen had to repair those channels and failed to
-# (PDN-0179); this mesh needs no repair and drops about 15% less.
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.35  -pitch 8.083 -offset 4.156
+# M5 straps 5.4 um apart, so that no cell of a 10.8 um channel stands more
+# than about 2.7 um of rail from its strap. At 10.8 um the M1 and M2 rails
+# (about 28 ohm/um together) cost a clock buffer at a channel's far side
+# 3.7 mV of its 13.1 mV (runs/17).
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.0
+# The M8 pitch is a thirty-second of the shard rows' 129.33 um pitch, so
+# that VDD and VSS straps run in each channel between the shard rows. On
+# the 12.5 um mesh, pdngen had to repair those channels and failed to
+# (PDN-0179). M8 carries the mesh's east-west current, and at 8.083 um the
+# M5 straps in the channel between the second and third columns already
+# stood 9.3 mV down (runs/17), so the pitch is halved.
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.42  -pitch 4.0415 -offset 4.156
 # Sign-off draws each shard's current at the middle of its M6 pins. A 3.95 um
 # pitch doubles the stacks into those pins, which took the worst drop on
 # run 12's floorplan from 14.7 to 9.1 mV (VSS 9.7 mV). M7 held 3% of its

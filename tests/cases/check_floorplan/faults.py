@@ -126,10 +126,24 @@ def move_shard_pin(block):
             odb.dbBox_create(bpin, layer, 0, die.yMax() // 2, 240, die.yMax() // 2 + 24)
 
 
+def move_register_pin(block):
+    # The register port's request back in the north part of the west edge,
+    # as in the plan before the pins moved beside the hub
+    bterm = block.findBTerm("csr_req")
+    die = block.getDieArea()
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            layer = shape.getTechLayer()
+            height = shape.yMax() - shape.yMin()
+            odb.dbBox_destroy(shape)
+            odb.dbBox_create(bpin, layer, 0, die.yMax() * 3 // 4, 192, die.yMax() * 3 // 4 + height)
+
+
 def top_faults(plan):
     return [
         ("shard_turned", turn_shard, "shard pins face south"),
         ("pipeline_pin_moved", move_pipeline_pin, "pipeline pins south in pipeline order"),
+        ("register_pin_north", move_register_pin, "register port on the west edge beside the hub"),
         ("cell_in_quarter", cell_in_quarter, "crypto quarter empty"),
         ("quarter_open_on_m8", open_quarter_layer, "crypto quarter closed"),
         ("queues_under_pins", queues_under_pins(plan), "hub units in their boxes"),
