@@ -1022,11 +1022,36 @@ is the value nearest the plan and is the RTL default. The flow's netlist
 database at 16 entries holds 27,986 cells with 3,485 flops, and placement
 removes fan-out buffers to 25,320 cells.
 
-The top's flow synthesizes it with the shards as black boxes: 34,082 cells,
-7,998 of them flops, and 40,897 cells after placement. The ingress queues
-alone hold 8 x 2 x 4 x 67 = 4,288 flops. This is over the plan's estimate
-of 15,000 cells, and within the sign-off bar, which lets the synthesized
-netlist hold 1.5 times the locked size of 30,000.
+The top was planned at 15,000 cells. Its flow synthesizes it with the
+shards as black boxes, and the frozen RTL maps to 31,339 cells, of which
+27,952 count against the size limit once buffers and tie cells are set
+aside (run 17). The planned size of the top is therefore 28,000 cells. The
+count by unit is listed in the following table.
+
+====================  ======  =======  =====  ==========================
+Unit                  Cells   Counted  Flops  Main content
+====================  ======  =======  =====  ==========================
+pipe_ingress (x 8)    10,496  9,808    5,184  port register, line
+                                              hashing, class queues
+request_crossbar      10,360  8,728    712    request paths, arbiters,
+                                              request credits
+response_crossbar     6,403   5,702    1,248  response paths, buffers,
+                                              arbiters
+top-level logic       2,477   2,190    0      logic outside the units
+control_registers     819     740      120    CONTROL, STATUS, SCRATCH,
+                                              shard access
+pipe_egress (x 8)     576     576      568    response port registers
+register_port         87      87       87     reg_clk side
+register_sync         57      57       57     crossings
+clock_control         48      48       24     shard clock gates
+reset_control         16      16       16     reset branches
+Total                 31,339  27,952   8,016
+====================  ======  =======  =====  ==========================
+
+The plan's estimate left out most of the storage and the 64-bit paths
+of both crossbars. The class queues alone hold 8 x 2 x 4 x 67 = 4,288
+flops, and the two crossbars take 14,430 counted cells between them. The
+count stays within the locked limit of 30,000 counted cells.
 
 14.10 Summary
 -------------

@@ -156,13 +156,18 @@ top_final_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),SHARD_VIEWS=$(abspath $(S
 top_final_run  = $(call top_final_orfs,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
 SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _slow.lib _fast.lib _typ.lib)
 
-# Clock tree, then setup and hold repair on it
+# Clock tree, then setup and hold repair on it. The tree's hold repair
+# works to 35 ps because extraction moved the worst scan paths by 32.5 ps,
+# from +15.0 ps after the tree to -17.5 ps routed (runs/17). Repair after
+# the tree takes about a minute, where repair at global route took half an
+# hour with a wider hold margin (runs/11).
+TOP_CTS_HOLD_MARGIN   = 35
 top_cts_after        := stitch
 top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/flow.sdc \
                         $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
                         $(SHARD_FINAL_VIEW_FILES) $(FLOW_COMMON_DIR)/report_corners.tcl
 top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt $(TOP_REPORTS)/scan_chains_cts.txt
-top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts) && \
+top_cts_command       = $(call top_final_orfs,do-4_1_cts do-4_cts HOLD_SLACK_MARGIN=$(TOP_CTS_HOLD_MARGIN)) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,4_2_timing,REPORT_DB=4_cts.odb \
                             REPORT_NAME=timing_cts REPORT_PARASITICS=placement SDC_FILE=$(abspath $(TOP_SDC)))
 
@@ -185,8 +190,9 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # SS (runs/10). Slew and capacitance get 25% and 20%. Wider slew and hold
 # margins (35% and 30 ps) took 32 minutes of design repair and over 2,000
 # hold buffers in the first 40 minutes, with 7,689 endpoints under the
-# margin, mostly scan paths (runs/11), so hold keeps the stages' 15 ps.
-TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 SLEW_MARGIN=25 CAP_MARGIN=20
+# margin, mostly scan paths (runs/11), so hold keeps 15 ps here and the
+# wider hold margin is taken at the tree.
+TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
