@@ -156,12 +156,13 @@ top_final_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),SHARD_VIEWS=$(abspath $(S
 top_final_run  = $(call top_final_orfs,run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) $(3))
 SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _slow.lib _fast.lib _typ.lib)
 
-# Clock tree, then setup and hold repair on it. The tree's hold repair
-# works to 35 ps because extraction moved the worst scan paths by 32.5 ps,
-# from +15.0 ps after the tree to -17.5 ps routed (runs/17). Repair after
-# the tree takes about a minute, where repair at global route took half an
-# hour with a wider hold margin (runs/11).
-TOP_CTS_HOLD_MARGIN   = 35
+# Clock tree, then setup and hold repair on it. Extraction moved run 17's
+# worst scan paths by 32.5 ps, from +15.0 ps after the tree to -17.5 ps
+# routed, but a 35 ps margin here stopped at -46.5 ps on the scan-in path
+# to chain 32's head, u_register_sync.active, clocked 78 ps after the mean
+# at FF, with 6,785 hold buffers against 1,979 (run 18). Hold keeps 15 ps
+# here and is repaired on extracted parasitics after routing.
+TOP_CTS_HOLD_MARGIN   = 15
 top_cts_after        := stitch
 top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/flow.sdc \
                         $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
