@@ -28,6 +28,11 @@ DESIGN       = ROOT / "designs" / "hubnerite_dir.json"
 SRAM_MASTER  = "fakeram7_256x32"
 SRAM_COUNT   = 64
 SHARD_COUNT  = 8
+SRAM_PINS    = ("ce_in", "we_in", "clk")
+
+# SRAM estimate per macro, since its Liberty holds the typical corner alone
+SRAM_ENABLED_W  = 1.2e-3
+SRAM_DISABLED_W = 0.05e-3
 PERIOD_NS    = 1.25
 SEED         = 1
 TICKS_PER_NS = 1000
@@ -551,6 +556,55 @@ def write_pin_saif(target, duration, window, modules, root, children):
 
 
 # ---------------------------------------------------------------------------
+# SRAM enables
+# ---------------------------------------------------------------------------
+def sram_activity(duration, window, modules, root, children):
+    """Activity of each SRAM's enable, write enable and clock pins in the window."""
+    found = {}
+
+    def walk(path, module):
+        activity = window.get(path, {})
+        for master, name, pins in module.cells:
+            if master in modules:
+                walk(path + (name,), modules[master])
+                continue
+            if master != SRAM_MASTER:
+                continue
+            values = {}
+            for pin in SRAM_PINS:
+                bits = expression_bits(module, pins.get(pin, []))
+                if len(bits) != 1:
+                    fail(f"{'/'.join(path + (name,))}: pin {pin} is not one bit")
+                kind, net = bits[0]
+                if kind == "const":
+                    values[pin] = (duration * net, 0)
+                elif net in activity:
+                    values[pin] = activity[net]
+                else:
+                    fail(f"{'/'.join(path + (name,))}: net {net} of pin {pin} has no activity in the SAIF")
+            found["/".join(path + (name,))] = values
+
+    if root:
+        walk((), modules[root])
+    for name, master in children:
+        walk((name,), modules[master])
+    if len(found) != SRAM_COUNT:
+        fail(f"{len(found)} SRAM instances in the netlists, not {SRAM_COUNT}")
+    return found
+
+
+def enabled_srams(pins):
+    # The wrapper gates each way's clock with its chip enable, and the enable
+    # comes from core_clk flops, so an enable high for any part of the window
+    # spans a clock edge and makes one access
+    return sorted(name for name, values in pins.items() if values["ce_in"][0] > 0)
+
+
+def sram_estimate(enabled):
+    return enabled * SRAM_ENABLED_W + (SRAM_COUNT - enabled) * SRAM_DISABLED_W
+
+
+# ---------------------------------------------------------------------------
 # Power sessions
 # ---------------------------------------------------------------------------
 # Without the top's netlist, a wrapper stands in for the top and holds the
@@ -616,6 +670,31 @@ def power_session(work, run, settings):
     if result.returncode != 0 or "POWER SESSION DONE" not in text or re.search(r"^Error", text, re.M):
         return run, f"OpenSTA failed, see {log}"
     return run, None
+
+
+def level_powers(path, cells, run):
+    """Standard-cell power of each shard copy and of the top's own cells."""
+    items = read_power_json(path)
+    shards = {f"u_shard{index}": 0.0 for index in range(SHARD_COUNT)}
+    top = 0.0
+    for item in items:
+        name, power = item["name"], float(item["total"])
+        head, _, rest = name.partition("/")
+        if head in shards and rest:
+            shards[head] += power
+        else:
+            top += power
+    counted = sum(shards.values()) + top
+    # The instance list covers the standard cells alone, so it must add up
+    # to the design's total less the SRAMs
+    if abs(counted - cells) > 0.001 * cells:
+        fail(f"test={run}: the instances add up to {counted * 1e3:.3f} mW, "
+             f"not the {cells * 1e3:.3f} mW of standard cells; see {path}")
+    if any(power <= 0 for power in shards.values()):
+        fail(f"test={run}: a shard copy has no standard-cell power in {path}")
+    busiest = max(shards, key=shards.get)
+    return {"shards": shards, "eight_shards": sum(shards.values()), "top_own": top,
+            "busiest": busiest, "mean_shard": sum(shards.values()) / SHARD_COUNT}
 
 
 # ---------------------------------------------------------------------------
@@ -714,6 +793,7 @@ def main():
 
     activity = work / "activity"
     activity.mkdir(exist_ok=True)
+    sram_pins = {}
     for run, (start, end) in windows.items():
         duration, window = window_activity(simulation / f"{run}_start.saif", simulation / f"{run}_end.saif",
                                            round(start * TICKS_PER_NS), round(end * TICKS_PER_NS))
@@ -721,6 +801,8 @@ def main():
         if counts["missing"]:
             fail(f"test={run}: {counts['missing']} of {counts['pins']} cell pins have no net in the SAIF")
         note(f"test={run}: {counts['pins']} cell pins, {counts['toggling']} toggle in the window")
+        sram_pins[run] = sram_activity(duration, window, modules, root, children)
+        note(f"test={run}: {len(enabled_srams(sram_pins[run]))} of {SRAM_COUNT} SRAMs enabled in the window")
 
     # Power of each window
     shard_paths = [f"u_shard{index}" for index in range(SHARD_COUNT)]
@@ -740,7 +822,7 @@ def main():
     with ThreadPoolExecutor(max_workers=min(arguments.threads, len(RUNS))) as pool:
         results = list(pool.map(lambda run: power_session(work, run, dict(
             settings, POWER_SAIF=str(activity / f"{run}.saif"),
-            POWER_INSTANCES="1" if run == "workload" else "0")), RUNS))
+            POWER_INSTANCES="1")), RUNS))
     for run, error in results:
         if error:
             fail(f"test={run}: {error}")
@@ -759,7 +841,12 @@ def main():
             fail(f"test={run}: {len(macros)} SRAM instances, not {SRAM_COUNT}")
         total = design["Total"]["total"]
         sram = sum(item["total"] for item in macros)
-        measured[run] = {"total": total, "sram": sram, "cells": total - sram, "coverage": coverage}
+        enabled = enabled_srams(sram_pins[run])
+        measured[run] = {"total": total, "sram": sram, "cells": total - sram, "coverage": coverage,
+                         "levels": level_powers(work / run / "instances.json", total - sram, run),
+                         "sram_enabled": len(enabled), "sram_enabled_names": enabled,
+                         "sram_estimate": sram_estimate(len(enabled)),
+                         "sram_clock_toggles": {name: values["clk"][1] for name, values in sram_pins[run].items()}}
     full = measured["workload"]["cells"]
     if full <= 0:
         fail("full-load standard-cell power is not positive")
@@ -770,9 +857,13 @@ def main():
                "instances": str(work / "workload" / "instances.json")}
     (work / "power_ratio.json").write_text(json.dumps(summary, indent=2) + "\n")
 
-    missed = [run for run, limit in LIMITS.items() if measured[run]["cells"] / full > limit]
+    missed = [f"{run} above the limit" for run, limit in LIMITS.items() if measured[run]["cells"] / full > limit]
+    idle_enabled = measured["idle"]["sram_enabled_names"]
+    if idle_enabled:
+        missed.append(f"{len(idle_enabled)} SRAM{'s' if len(idle_enabled) > 1 else ''} enabled in the idle window "
+                      f"({', '.join(idle_enabled[:4])})")
     if missed:
-        print(f"POWER RATIO FAIL: {', '.join(missed)} above the limit")
+        print(f"POWER RATIO FAIL: {'; '.join(missed)}")
         sys.exit(1)
     if arguments.top_rtl:
         print("POWER RATIO INCOMPLETE: the eight shards alone, the top's cells not counted")
@@ -804,8 +895,43 @@ def write_report(report, arguments, windows, measured, full):
         limit_text = "-" if limit is None else f"{limit:.2f}"
         lines.append(f"{run:<10}{start:>9.1f} - {end:>8.1f}{values['coverage']:>9.1f}{values['cells'] * 1e3:>11.3f}"
                      f"{values['sram'] * 1e3:>10.3f}{ratio:>8.3f}{limit_text:>8}  {result}")
-    lines += ["", "Cells is the standard-cell power. SRAM is the SRAM macros' Liberty power, left out of the ratio.",
-              "Pins is the share of pins whose activity the SAIF gives."]
+
+    # Levels
+    lines += ["", "Standard-cell power of each level, mW",
+              f"{'Run':<10}{'Shard mean':>12}{'Busiest':>10}{'Copy':>10}{'Eight shards':>14}{'Top own':>10}"
+              f"{'Cells':>10}"]
+    for run in RUNS:
+        levels = measured[run]["levels"]
+        lines.append(f"{run:<10}{levels['mean_shard'] * 1e3:>12.3f}"
+                     f"{levels['shards'][levels['busiest']] * 1e3:>10.3f}{levels['busiest']:>10}"
+                     f"{levels['eight_shards'] * 1e3:>14.3f}{levels['top_own'] * 1e3:>10.3f}"
+                     f"{measured[run]['cells'] * 1e3:>10.3f}")
+    lines += ["", "Standard-cell power of each shard copy, mW",
+              f"{'Copy':<10}" + "".join(f"{run:>10}" for run in RUNS)]
+    for copy in measured[RUNS[0]]["levels"]["shards"]:
+        lines.append(f"{copy:<10}" + "".join(f"{measured[run]['levels']['shards'][copy] * 1e3:>10.3f}"
+                                             for run in RUNS))
+
+    # SRAMs
+    lines += ["", f"SRAMs, {SRAM_COUNT} macros, estimates ({SRAM_ENABLED_W * 1e3:.2f} mW enabled, "
+              f"{SRAM_DISABLED_W * 1e3:.2f} mW disabled)",
+              f"{'Run':<10}{'Enabled':>9}{'Disabled':>10}{'Estimate mW':>13}{'Liberty mW':>12}{'Limit':>7}  Result"]
+    for run in RUNS:
+        values = measured[run]
+        enabled = values["sram_enabled"]
+        limit = "0" if run == "idle" else "-"
+        result = "-" if run != "idle" else ("met" if enabled == 0 else "missed")
+        lines.append(f"{run:<10}{enabled:>9}{SRAM_COUNT - enabled:>10}{values['sram_estimate'] * 1e3:>13.3f}"
+                     f"{values['sram'] * 1e3:>12.3f}{limit:>7}  {result}")
+    for name in measured["idle"]["sram_enabled_names"]:
+        lines.append(f"  enabled in the idle window: {name}")
+
+    lines += ["", "Cells is the standard-cell power. SRAM is the SRAM macros' Liberty power (an estimate), "
+              "left out of the ratio.",
+              "Pins is the share of pins whose activity the SAIF gives.",
+              "Shard mean is all eight copies over eight, Busiest the copy with the most.",
+              "An SRAM is enabled when its ce_in pin is high for some of the window in the simulation.",
+              "The SRAM figures rest on the typical-only SRAM view and are estimates."]
     text = "\n".join(lines) + "\n"
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text(text)

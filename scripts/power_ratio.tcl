@@ -66,7 +66,7 @@ if { [llength $macros] == 0 } {
 }
 report_power -instances $macros -digits 6 -format json > $report_dir/macros.json
 
-# Per-instance power of the full-load run, for the drop analysis
+# Per-instance power, for the level figures and the drop analysis
 if { [info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) == "1" } {
   set cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
   report_power -instances $cells -digits 6 -format json > $report_dir/instances.json

@@ -97,8 +97,15 @@ else
         --shard-netlist "$work/open_input.v" --shard-spef "$shard_spef" "${passed[@]}"
 fi
 
-if [ "$caught" -ne 4 ]; then
-    echo "$caught of 4 damaged inputs failed"
+# One SRAM enabled for two cycles of the idle window
+activity_copy "$work/idle_sram_activity"
+rm "$work/idle_sram_activity/idle_end.saif"
+"$root"/tests/cases/power/enable_idle_sram.py "$activity/idle_end.saif" "$work/idle_sram_activity/idle_end.saif"
+expect_failure idle_sram "enabled in the idle window" --activity "$work/idle_sram_activity" \
+    --shard-netlist "$shard_netlist" --shard-spef "$shard_spef" "${passed[@]}"
+
+if [ "$caught" -ne 5 ]; then
+    echo "$caught of 5 damaged inputs failed"
     exit 1
 fi
-echo "4 of 4 damaged inputs failed: busy idle, cut activity, cut parasitics, open input"
+echo "5 of 5 damaged inputs failed: busy idle, cut activity, cut parasitics, open input, idle SRAM"
