@@ -72,19 +72,51 @@ signoff:
 # Hand-off views
 # ---------------------------------------------------------------------------
 # GDS, LEF, Liberty at each corner, netlist, SPEF and both modes' SDC of
-# each level, gathered in build/handoff.
-HANDOFF := build/handoff
+# each level, gathered in build/handoff with the logs that wrote the views,
+# then checked against the routed databases and flat timing.
+# handoff-check gathers and checks a finished build folder (HANDOFF_BUILD)
+# without building.
+HANDOFF       ?= build/handoff
+HANDOFF_BUILD ?= build
+HANDOFF_FLAT  ?= $(HANDOFF_BUILD)/own/flat
+HANDOFF_WORK  ?= build/handoff_check
 
-handoff: views-shard views-top
-	@for level in hubnerite_shard hubnerite_dir; do \
-	    results=build/$$level/results/asap7/$$level/base; \
+handoff_results = $(HANDOFF_BUILD)/$(1)/results/asap7/$(1)/base
+
+handoff_gather = for level in hubnerite_shard hubnerite_dir; do \
+	    results=$(HANDOFF_BUILD)/$$level/results/asap7/$$level/base; \
+	    views=$(HANDOFF_BUILD)/$$level/views; \
 	    target=$(HANDOFF)/$$level; \
-	    rm -rf $$target && mkdir -p $$target; \
+	    rm -rf $$target && mkdir -p $$target/logs; \
 	    cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $$target/; \
-	    cp build/$$level/views/$$level.lef build/$$level/views/$$level\_*.lib $$target/; \
+	    cp $$views/$$level.lef $$views/$$level\_slow.lib $$views/$$level\_typ.lib $$views/$$level\_fast.lib $$target/; \
+	    cp $(HANDOFF_BUILD)/$$level/logs/asap7/$$level/base/7_views_*.log $$target/logs/; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $$target/; \
 	    ls -l $$target; \
 	done
+
+handoff_check = $(PYTHON) scripts/handoff_check.py --handoff $(HANDOFF) \
+	    --shard-db $(call handoff_results,hubnerite_shard)/6_final.odb \
+	    --top-db $(call handoff_results,hubnerite_dir)/6_final.odb \
+	    --flat $(HANDOFF_FLAT) $(call own_liberty,$(OWN_SHARD_CONFIG)) --work $(HANDOFF_WORK) --threads 4
+
+.PHONY: handoff-check handoff-fault
+
+handoff: views-shard views-top
+	@$(handoff_gather)
+	$(handoff_check)
+
+handoff-check:
+	@$(handoff_gather)
+	$(handoff_check)
+
+# Damaged copies of a gathered hand-off, each of which the check must fail
+handoff-fault:
+	tests/cases/handoff/faults.sh --work $(HANDOFF_WORK)/fault --handoff $(HANDOFF) \
+	    --shard-db $(call handoff_results,hubnerite_shard)/6_final.odb \
+	    --top-db $(call handoff_results,hubnerite_dir)/6_final.odb \
+	    --flat $(HANDOFF_FLAT) --ideal-views $(HANDOFF_BUILD)/hubnerite_dir/shard_views \
+	    $(call own_liberty,$(OWN_SHARD_CONFIG))
 
 # ---------------------------------------------------------------------------
 # Continuous integration

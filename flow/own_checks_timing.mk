@@ -47,6 +47,10 @@ FLAT_TOP_SPEF_SLOW   ?= build/signoff/hubnerite_dir/parasitics/SS.spef
 FLAT_TOP_SPEF_FAST   ?= build/signoff/hubnerite_dir/parasitics/FF.spef
 endif
 
+# The hand-off check reads the worst paths between a shard and the top from
+# these lists, and ten a group left them unsettled at SS in run 17.
+FLAT_PATHS ?= 40
+
 # The standard cells of both levels come from the shard's lists, which
 # hold the SRAM too. The top's lists hold the shard's Liberty view, which
 # the flat run replaces by the shard's netlist. A flat session takes about
@@ -57,7 +61,7 @@ flat_arguments = --top hubnerite_dir --top-netlist $(FLAT_TOP_NETLIST) \
                  --block-spef slow=$(FLAT_SHARD_SPEF_SLOW) --block-spef fast=$(FLAT_SHARD_SPEF_FAST) \
                  --held scan_en=0 --held test_mode=0 --typical-only fakeram7_256x32 \
                  --sdc $(OWN_TOP_SDC) --sdc scripts/flat_timing.sdc \
-                 $(call own_liberty,$(OWN_SHARD_CONFIG)) --jobs 1 --threads 2
+                 $(call own_liberty,$(OWN_SHARD_CONFIG)) --jobs 1 --threads 2 --paths $(FLAT_PATHS)
 
 # The shard alone with its own SDC, for the faults that need a whole session
 flat_shard_arguments = --top hubnerite_shard --top-netlist $(FLAT_SHARD_NETLIST) \

@@ -14,7 +14,15 @@ if { [llength $::env(CORNERS)] != 1 } {
 }
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_DB)
+set abstract_db [file normalize $::env(RESULTS_DIR)/$::env(ABSTRACT_DB)]
+read_db $abstract_db
+
+# The hand-off check reads these lines to tie each view to its sources
+proc source_line {kind path} {
+  puts [format "abstract: %s %s %d bytes %s" $kind $path [file size $path] \
+    [clock format [file mtime $path] -format %Y-%m-%dT%H:%M:%S -gmt 1]]
+}
+source_line database $abstract_db
 
 # write_timing_model would count the clock port's driving cell into every
 # arc, so the views are written from a copy of the SDC without drivers.
@@ -33,10 +41,16 @@ read_sdc $abstract_sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) != "" } {
+  set abstract_spef [file normalize $::env(RESULTS_DIR)/$::env(ABSTRACT_SPEF)]
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SPEF)
+  read_spef $abstract_spef
+  source_line parasitics $abstract_spef
 } else {
   estimate_parasitics -placement
+  puts "abstract: parasitics placement estimates"
+}
+foreach clock [all_clocks] {
+  puts "abstract: clock [get_name $clock] [expr { [get_property $clock is_propagated] ? "propagated" : "ideal" }]"
 }
 
 # The model carries the boundary paths from the source latency onwards
@@ -48,7 +62,9 @@ file mkdir $view_dir
 set_clock_latency -source 0 [all_clocks]
 report_clock_latency
 write_timing_model -scene $view_corner $view_dir/$::env(DESIGN_NAME)_$view_corner.lib
+source_line liberty [file normalize $view_dir/$::env(DESIGN_NAME)_$view_corner.lib]
 
 if { $view_corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+  source_line lef [file normalize $view_dir/$::env(DESIGN_NAME).lef]
 }
