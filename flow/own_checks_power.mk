@@ -17,7 +17,7 @@ OWN_BUMPS        ?= build/hubnerite_dir/floorplan/bumps.json
 OWN_POWER_WORK ?= build/own/power
 OWN_IR_WORK    ?= build/own/ir
 
-.PHONY: power-ratio power-ratio-fault ir-drop ir-drop-fault
+.PHONY: power-ratio power-ratio-fault ir-drop ir-drop-fault ir-pictures
 
 # ---------------------------------------------------------------------------
 # Power ratios
@@ -42,7 +42,22 @@ power-ratio-fault:
 # Both levels at 1.25 times the full-load power of power-ratio
 ir-drop:
 	$(PYTHON) scripts/ir_drop.py --shard-db $(OWN_SHARD_DB) --top-db $(OWN_TOP_DB) \
-	    --bumps $(OWN_BUMPS) --power $(OWN_POWER_WORK) --work $(OWN_IR_WORK)
+	    --bumps $(OWN_BUMPS) --power $(OWN_POWER_WORK) --work $(OWN_IR_WORK) \
+	    --pictures $(OWN_IR_WORK)/pictures --threads $(OWN_THREADS)
+
+# The four maps of the last ir-drop run, for the run records
+IR_PICTURES := ir_shard_vdd ir_shard_vss ir_top_vdd ir_top_vss
+
+ir-pictures:
+	@for name in $(IR_PICTURES); do \
+	    if [ ! -s $(OWN_IR_WORK)/pictures/$$name.png ]; then \
+	        echo "ir-pictures: no $(OWN_IR_WORK)/pictures/$$name.png, run make ir-drop first"; exit 1; \
+	    fi; \
+	done
+	mkdir -p runs/pictures
+	cp $(foreach name,$(IR_PICTURES),$(OWN_IR_WORK)/pictures/$(name).png) runs/pictures/
+	@echo "runs/pictures: $(addsuffix .png,$(IR_PICTURES)) made by scripts/ir_drop.py (make ir-drop)," \
+	    "as $(OWN_IR_WORK)/ir_drop.txt reports them"
 
 # Damaged inputs, each of which the drop check must fail
 ir-drop-fault:

@@ -5,12 +5,15 @@
 """Static IR drop per rail of the shard and the top, and their sum."""
 
 import argparse
+import csv
 import json
 import os
 import re
 import shutil
+import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 ROOT      = Path(__file__).resolve().parents[1]
@@ -27,7 +30,11 @@ SHARD_MASTER   = "hubnerite_shard"
 SHARD_COUNT    = 8
 BUMP_SIZE_UM   = 1.0
 RAILS          = ["VDD", "VSS"]
+THREADS        = 4
 PHYSICAL_ONLY  = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+PICTURE_WIDTH   = 500
+PICTURE_LIMIT_B = 150 * 1024
 
 # Shares of the 3% at 1.25 times full load, in percent of VDD
 LIMITS      = {"shard": 1.0, "top": 2.0}
@@ -89,8 +96,8 @@ def database_instances(database, work):
                       "  puts $handle \"[[$inst getMaster] getName] [[$inst getMaster] getType] [$inst getName]\"\n"
                       "}\n"
                       "close $handle\n")
-    result = subprocess.run(["openroad", "-no_init", "-exit", str(script)], capture_output=True, text=True,
-                            timeout=1800)
+    result = subprocess.run(["openroad", "-no_init", "-threads", str(THREADS), "-exit", str(script)],
+                            capture_output=True, text=True, timeout=1800)
     if result.returncode != 0 or not listing.exists():
         fail(f"could not list the instances of {database}:\n{result.stdout}{result.stderr}")
     rows = []
@@ -184,13 +191,13 @@ def solve(level, database, powers, work, sources):
     write_powers(power_file, powers)
     env = dict(os.environ, IR_WORK=str(work), IR_DATABASE=str(database), IR_UNITS_LIBERTY=str(units),
                IR_PLATFORM_RC=str(PLATFORM / "setRC.tcl"), IR_POWERS=str(power_file), IR_SUPPLY=str(SUPPLY_V),
-               QT_QPA_PLATFORM="offscreen")
+               IR_PICTURE_WIDTH=str(PICTURE_WIDTH), QT_QPA_PLATFORM="offscreen")
     for net, path in sources.items():
         env[f"IR_SOURCES_{net}"] = str(path)
     log = work / "openroad.log"
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(["openroad", "-no_init", "-exit", str(TCL)], stdout=handle,
+            result = subprocess.run(["openroad", "-no_init", "-threads", str(THREADS), "-exit", str(TCL)], stdout=handle,
                                     stderr=subprocess.STDOUT, env=env, cwd=work, timeout=3 * 3600)
         except subprocess.TimeoutExpired:
             fail(f"{level}: the solver ran out of time, see {log}")
@@ -227,7 +234,86 @@ def solve(level, database, powers, work, sources):
         if abs(rails[net]["power_w"] - expected) > 0.02 * expected:
             fail(f"{level}: the solver drew {rails[net]['power_w'] * 1e3:.2f} mW on {net}, "
                  f"not the {expected * 1e3:.2f} mW set")
+        rails[net]["worst"] = worst_points(level, net, work / f"{net}.voltage.csv", rails[net]["drop_v"])
     return rails
+
+
+# ---------------------------------------------------------------------------
+# Worst points
+# ---------------------------------------------------------------------------
+def worst_points(level, net, path, drop_v):
+    """Node of the largest drop, and the largest at a cell that draws power."""
+    if not path.is_file():
+        fail(f"{level}: the solver wrote no {path}")
+    columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+    worst = None
+    worst_cell = None
+    count = 0
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != columns:
+            fail(f"{level}: {path} does not start with the columns {','.join(columns)}")
+        for row in reader:
+            if len(row) != len(columns):
+                fail(f"{level}: unread line in {path}: {','.join(row)[:80]}")
+            try:
+                x, y, voltage = float(row[3]), float(row[4]), float(row[5])
+            except ValueError:
+                fail(f"{level}: unread line in {path}: {','.join(row)[:80]}")
+            count += 1
+            drop = SUPPLY_V - voltage if net == "VDD" else voltage
+            point = {"instance": row[0], "layer": row[2], "x_um": x, "y_um": y, "drop_v": drop}
+            if worst is None or drop > worst["drop_v"]:
+                worst = point
+            if not PHYSICAL_ONLY.match(row[0]) and (worst_cell is None or drop > worst_cell["drop_v"]):
+                worst_cell = point
+    if worst is None or worst_cell is None:
+        fail(f"{level}: {path} holds no node")
+    # The solver's own figure is printed to three places, the file to six
+    if abs(worst["drop_v"] - drop_v) > 0.05e-3 + 0.01 * drop_v:
+        fail(f"{level}: the worst node of {path} drops {worst['drop_v'] * 1e3:.3f} mV, "
+             f"the solver reported {drop_v * 1e3:.3f} mV")
+    return {"node": worst, "cell": worst_cell, "nodes": count}
+
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+def png_text(key, value):
+    body = key.encode("latin-1") + b"\0" + value.encode("latin-1", "replace")
+    return struct.pack(">I", len(body)) + b"tEXt" + body + struct.pack(">I", zlib.crc32(b"tEXt" + body))
+
+
+def write_picture(source, target, texts):
+    data = source.read_bytes()
+    if data[:8] != b"\x89PNG\r\n\x1a\n" or data[12:16] != b"IHDR":
+        fail(f"{source} is not a PNG")
+    # Text chunks go straight after the header chunk
+    header_end = 8 + 8 + struct.unpack(">I", data[8:12])[0] + 4
+    chunks = b"".join(png_text(key, value) for key, value in texts)
+    picture = data[:header_end] + chunks + data[header_end:]
+    if len(picture) > PICTURE_LIMIT_B:
+        fail(f"{source} takes {len(picture) // 1024} kB, over {PICTURE_LIMIT_B // 1024} kB")
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_bytes(picture)
+
+
+def write_pictures(folder, arguments, results, work):
+    written = []
+    for level, rails in results.items():
+        database = arguments.shard_db if level == "shard" else arguments.top_db
+        for net in RAILS:
+            worst = rails[net]["worst"]["node"]
+            target = folder / f"ir_{level}_{net.lower()}.png"
+            write_picture(work / level / f"{net}.png", target, [
+                ("Title", f"Static IR drop on M1, {level}, {net}, at {LOAD_FACTOR} times full-load power"),
+                ("Software", "scripts/ir_drop.py (OpenROAD analyze_power_grid and its IR drop heat map)"),
+                ("Source", f"{database}; cell power from {arguments.power}"),
+                ("Comment", f"Worst {worst['drop_v'] * 1e3:.3f} mV ({100 * worst['drop_v'] / SUPPLY_V:.3f}% of "
+                            f"{SUPPLY_V} V) at x {worst['x_um']:.3f} um, y {worst['y_um']:.3f} um, "
+                            f"instance {worst['instance']}. Generated file, do not edit.")])
+            written.append(target)
+    return written
 
 
 # ---------------------------------------------------------------------------
@@ -244,7 +330,10 @@ def main():
                         help="work folder of scripts/power_ratio.py")
     parser.add_argument("--work", default=str(ROOT / "build" / "own" / "ir"))
     parser.add_argument("--report", help="report file, by default ir_drop.txt in the work folder")
+    parser.add_argument("--pictures", help="folder for the four maps as ir_LEVEL_RAIL.png")
+    parser.add_argument("--threads", type=int, default=THREADS, help="threads of each OpenROAD session")
     arguments = parser.parse_args()
+    globals()["THREADS"] = arguments.threads
 
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -292,7 +381,10 @@ def main():
     if not arguments.shard_only:
         results["top"] = solve("top", Path(arguments.top_db).resolve(), top_powers, work / "top", sources)
 
-    write_report(report, arguments, busiest, results, work)
+    pictures = []
+    if arguments.pictures:
+        pictures = write_pictures(Path(arguments.pictures).resolve(), arguments, results, work)
+    write_report(report, arguments, busiest, results, work, pictures)
     (work / "ir_drop.json").write_text(json.dumps(results, indent=2) + "\n")
 
     missed = [f"{level} {net}" for level, rails in results.items() for net, values in rails.items()
@@ -309,7 +401,7 @@ def main():
     print("IR DROP PASS")
 
 
-def write_report(report, arguments, busiest, results, work):
+def write_report(report, arguments, busiest, results, work, pictures):
     counts = getattr(arguments, "bump_counts", {})
     lines = ["Static IR drop at 1.25 times full-load power",
              "Generated by scripts/ir_drop.py", "",
@@ -340,7 +432,21 @@ def write_report(report, arguments, busiest, results, work):
             drop = sum(results[level][net]["drop_v"] for level in LIMITS)
             result = "met" if total <= BLOCK_LIMIT else "missed"
             lines.append(f"{'sum':<8}{net:<6}{'':>10}{drop * 1e3:>10.3f}{total:>9.3f}{BLOCK_LIMIT:>9.2f}  {result}")
+    lines += ["", "Worst points, x and y in um",
+              f"{'Level':<8}{'Rail':<6}{'Where':<7}{'Drop mV':>9}{'X':>10}{'Y':>10}  Instance"]
+    for level in ("shard", "top"):
+        if level not in results:
+            continue
+        for net in RAILS:
+            for where, key in (("node", "node"), ("cell", "cell")):
+                point = results[level][net]["worst"][key]
+                lines.append(f"{level:<8}{net:<6}{where:<7}{point['drop_v'] * 1e3:>9.3f}{point['x_um']:>10.3f}"
+                             f"{point['y_um']:>10.3f}  {point['instance']}")
+    lines += ["Node is the worst M1 node of the map, cell the worst at a cell that draws power",
+              "(fillers, taps and decaps left out)."]
     lines += ["", "Pictures, drop on M1:"] + [f"  {work / level / net}.png" for level in results for net in RAILS]
+    if pictures:
+        lines += ["", "Copies with the generator named in their text chunks:"] + [f"  {path}" for path in pictures]
     text = "\n".join(lines) + "\n"
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text(text)

@@ -72,7 +72,7 @@ proc save_drop_pictures { work } {
     gui::set_heatmap IRDrop Net $net
     gui::set_heatmap IRDrop rebuild
     gui::fit
-    save_image -width 500 $work/$net.png
+    save_image -width $::env(IR_PICTURE_WIDTH) $work/$net.png
   }
 }
 

@@ -87,8 +87,17 @@ PY
 expect_failure no_vss_bumps "no feed point of VSS" --power "$power" \
     --shard-db "$shard_db" --bumps "$work/no_vss_bumps.json" "${passed[@]}"
 
-if [ "$caught" -ne 4 ]; then
-    echo "$caught of 4 damaged inputs failed"
+# Damaged voltage maps and pictures, read without a solver
+if python3 "$root/tests/cases/ir/worst_point_faults.py" "$work/worst_points" >"$work/worst_points.log" 2>&1; then
+    echo "worst_points: $(tail -1 "$work/worst_points.log")"
+    caught=$((caught + 1))
+else
+    echo "worst_points: a damaged map or picture was read, see $work/worst_points.log"
+fi
+
+if [ "$caught" -ne 5 ]; then
+    echo "$caught of 5 damaged inputs failed"
     exit 1
 fi
-echo "4 of 4 damaged inputs failed: hundredfold power, lost cell, unpinned shard, no VSS bumps"
+echo "5 of 5 damaged inputs failed: hundredfold power, lost cell, unpinned shard, no VSS bumps," \
+    "damaged voltage maps and pictures"
