@@ -83,9 +83,10 @@ def check_files(handoff, findings):
             if not path.is_file() or path.stat().st_size == 0:
                 findings.add("files", f"{level} {kind}", False, f"{path} is missing or empty")
                 continue
-            head = path.read_bytes()[:4096] if kind != "gds" else path.read_bytes()[:4]
+            with open(path, "rb") as handle:
+                head = handle.read(4096)
             if kind == "gds":
-                good, detail = head == GDS_HEADER, "GDSII header"
+                good, detail = head[:4] == GDS_HEADER, "GDSII header"
             elif kind == "netlist":
                 good = re.search(rf"^module {level}\b", path.read_text(), re.M) is not None
                 detail = f"module {level}"
@@ -376,7 +377,9 @@ def check_views(handoff, shard_database, findings):
             if path.name != library.name or size != library.stat().st_size:
                 problems.append(f"the log wrote {path.name} of {size} bytes, the hand-off holds "
                                 f"{library.name} of {library.stat().st_size}")
-            elif path.is_file() and digest(path) != digest(library):
+            elif not path.is_file():
+                problems.append(f"the log's Liberty {path} is gone, so it cannot be compared")
+            elif digest(path) != digest(library):
                 problems.append(f"{library} differs from {path}, which the log wrote")
             else:
                 notes.append(f"{library.name} as written")
