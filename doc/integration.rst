@@ -41,14 +41,18 @@ Group                               Edge        Order and layer
 pipeline ports (pipe_req and        south       pipeline 0 in the west to
 pipe_rsp groups)                                7 in the east, each
                                                 pipeline's bits together, M5
-register port (csr group)           west        north part
-core_clk, core_rst_n, reg_clk,      west        south part
+core_clk, core_rst_n, reg_clk,      west        beside the hub, lowest, M4
 reg_rst_n
-scan_en, test_mode, scan_in,        west        south part
-scan_out
+scan_en, test_mode, scan_in,        west        beside the hub, with the
+scan_out                                        clocks and resets, M4
+register port (csr group)           west        beside the hub, above the
+                                                test pins, M4
 ==================================  ==========  ============================
 
-The layer of the west pins is set with the top's floorplan.
+Both west groups lie level with the hub, within y 2.16 to 100.71 um. The
+test pins (clocks, resets and scan) take the low part of that span and the
+register port the part above them. The west edge above the hub carries no
+pin.
 
 2.2 Port timing
 ---------------
@@ -142,10 +146,84 @@ power at the typical corner.
 The static IR drop inside the block is at most 3% of the supply on each
 rail at 1.25 times full-load power. It is split between the levels as the
 design specification (section 14.6) derives. The drop of the package and
-bumps is outside this budget. The power at idle, quarter load and full load
-and the IR maps at 1.25 times full load will be delivered with the views.
-None of them has been measured at the top yet. The SRAMs are counted as
-section 14.7 of the design specification states.
+bumps is outside this budget. The SRAMs are counted as section 14.7 of the
+design specification states.
+
+6.1 Power
+---------
+
+The power figures below are those of run 17, measured on the final
+netlists of both levels with their extracted parasitics at the typical
+corner. Each window is the part of the bench's workload, quarter-load and
+idle test that the bench names, simulated on the netlists. Idle and
+quarter-load standard-cell power may be at most 15% and 40% of full load.
+The standard-cell power of each level is given in the following table.
+
+==========  =========  ============  ============  =========  =======  =====
+Run         One shard  Busiest       Eight shards  Top's own  Block    Ratio
+            (mean) mW  shard mW      mW            cells mW   mW
+==========  =========  ============  ============  =========  =======  =====
+full load   6.098      6.794         48.784        17.557     66.337   1.000
+quarter     1.892      2.339         15.137        7.928      23.062   0.348
+idle        0.052      0.052         0.419         3.649      4.066    0.061
+==========  =========  ============  ============  =========  =======  =====
+
+The busiest shard is u_shard3 at full and quarter load. The SRAMs are kept
+out of the ratios. An SRAM counts as enabled in a window when the
+simulation shows its chip enable (ce_in) high for some part of it, and its
+power is then estimated at 1.2 mW, or 0.05 mW when disabled. No SRAM may be
+enabled in the idle window. The SRAM figures of run 17 are given in the
+following table. Both power columns rest on the typical-only SRAM view and
+are estimates.
+
+==========  =======  ========  ================  ===================
+Run         Enabled  Disabled  Estimate mW       Liberty power mW
+==========  =======  ========  ================  ===================
+full load   64       0         76.8 (estimate)   58.025 (estimate)
+quarter     64       0         76.8 (estimate)   20.721 (estimate)
+idle        0        64        3.2 (estimate)    8.250 (estimate)
+==========  =======  ========  ================  ===================
+
+6.2 IR Drop
+-----------
+
+The drop figures of run 17 are given in the following table, at 1.25 times
+the full-load power of section 6.1 with every SRAM enabled at 1.2 mW. They
+rest on that SRAM estimate and are estimates. The shard is solved with the
+cell power of its busiest copy (u_shard3) and fed at its M6 supply pins,
+and the top is fed at its M9 bumps with each shard drawing its own power.
+The worst point is the M1 node of largest drop at a cell that draws power.
+
+=====  ====  =====  =======  ======  ======  ==================  ===============================
+Level  Rail  Power  Drop mV  Drop %  Limit   Worst point x, y    Instance at the worst point
+             mW                      %       um
+=====  ====  =====  =======  ======  ======  ==================  ===============================
+shard  VDD   20.5   1.80     0.26    1.0     17.928, 84.510      clkbuf_3_5__f_u_lookup.unit_clock
+shard  VSS   20.5   2.26     0.32    1.0     17.928, 84.240      clkbuf_3_5__f_u_lookup.unit_clock
+top    VDD   179.0  15.00    2.14    2.0     242.460, 125.550    delaybuf_100_core_clk
+top    VSS   179.0  12.30    1.76    2.0     191.808, 99.360     wire9920
+sum    VDD          16.80    2.40    3.0
+sum    VSS          14.56    2.08    3.0
+=====  ====  =====  =======  ======  ======  ==================  ===============================
+
+The top's VDD drop is over its 2.0% share, so the drop check fails on run
+17, while both sums stay within 3%. The top's worst point is a core_clk
+delay buffer in the channel between the second and third shards of the
+south row, just north of the hub. The four maps are in runs/pictures as
+ir_shard_vdd.png, ir_shard_vss.png, ir_top_vdd.png and ir_top_vss.png.
+
+6.3 How the Figures Are Made
+----------------------------
+
+make power-ratio runs the power script and make ir-drop the drop script,
+which reads the full-load run's power of every cell. make ir-pictures
+copies the four drop maps of the last ir-drop run to runs/pictures. Each
+map shows the drop on M1 with its scale, and its PNG text names the script
+that made it, its inputs and the worst point. Both scripts must also fail
+on the damaged inputs of their fault targets (power-ratio-fault and
+ir-drop-fault). Run 17's figures were taken from copies of its final
+databases, netlists, parasitics and simulated activity, and the activity
+was not simulated again.
 
 7. Hand-off Views
 =================
@@ -164,15 +242,96 @@ SPEF          parasitics of the routed design
 SDC           constraints of the func and shift modes
 ============  ==============================================================
 
-make handoff gathers the views of both levels in build/handoff. The
-Liberty is written one corner a session from the routed database with its
-extracted wires and propagated clock, from the SDC without its driving
-cells. The shard's views exist from run 06; the top has not been routed
-yet, so its views have not been built. Until both levels pass sign-off,
-the delivered views are from the best routed database, and the README says
-that the design is not signed off. The SDC files source the sign-off
-command's helper for port budgets (at_mean_arrival), which counts each
-budget from the mean clock arrival of the registers.
+make handoff gathers the views of both levels in build/handoff, with the
+logs of the sessions that wrote the views, and checks them. The Liberty is
+written one corner a session from the routed database with its extracted
+wires and propagated clock, from the SDC without its driving cells, and
+each session's log names the database, SPEF, clocks and view it used.
+Until both levels pass sign-off, the delivered views are from the best
+routed database, and the README says that the design is not signed off.
+The SDC files source the sign-off command's helper for port budgets
+(at_mean_arrival), which counts each budget from the mean clock arrival of
+the registers.
+
+7.1 Hand-off Check
+------------------
+
+The check fails when any row below fails or cannot be run (a missing file,
+an unread line, a tool that stops). Its rows are given in the following
+table.
+
+========  ==================================================================
+Part      What must hold
+========  ==================================================================
+files     Every view of both levels is present, names its level and is
+          complete (GDSII header, end of the SPEF and LEF, Liberty library
+          and cell).
+lef       Each level's LEF, read with odb, has the routed database's die
+          size and its pins by name, direction, layer and box, supply pins
+          included. It blocks exactly the layers that the database
+          occupies, each over the database's extent.
+views     Each shard Liberty is of its corner (nominal voltage) and has
+          clock tree paths of at least 20 ps. Its log names 6_final.odb
+          with the size and date of the routed database, the handed-off
+          SPEF (same content), core_clk as propagated and the handed-off
+          Liberty. The model's tree lies within the latency that the
+          session reported.
+timing    The top's netlist and SPEF, timed in OpenSTA with the shard's
+          Liberty, give flat timing's worst setup and hold slack within
+          10 ps at SS and FF. The same holds for the worst path launched or
+          captured by a shard.
+========  ==================================================================
+
+Paths inside one shard are hidden in its model and are not compared. The
+port budgets of both runs count from the same register where the top holds
+flat timing's reference register. Where that register lies inside a shard,
+the port paths are left out on both sides. make handoff-fault runs the
+check on five damaged hand-offs (a moved shard pin, the placed shard's
+ideal-clock views, a missing Liberty, the slow shard view handed off as the
+fast one, and an unreadable flat result), each of which must fail.
+
+The check does not compare the GDS, the netlist or the SPEF with the
+database beyond their names and ends, and it does not read the top's own
+Liberty beyond its names. The typical corner and the shift mode are not
+timed. The LEF obstructions cover the whole bounding box on every occupied
+layer (M1 to M9 at the top), the crypto engine's quarter included, so the
+chip must cut that quarter out of the top's obstructions before it places
+anything there.
+
+7.2 Results of Run 17
+---------------------
+
+The check was run on copies of run 17's results. Run 17's view logs were
+written before they named their sources, so the views part fails on them.
+The shard views written again from run 17's routed database and SPEF with
+the present flow are identical to run 17's, byte for byte, and pass it.
+At SS flat timing counted core_clk's port budgets from a register inside
+u_shard1, so the port paths are left out there. The timing results are
+given in the following table.
+
+======  =====  ================  ============  =========  ==========
+Corner  Check  Paths compared    Top with      Flat ps    Difference
+                                 Liberty ps               ps
+======  =====  ================  ============  =========  ==========
+SS      setup  register paths    6.4           6.4        0.0
+SS      hold   register paths    14.7          14.7       0.0
+FF      setup  all paths         304.7         304.7      0.0
+FF      hold   all paths         -17.5         -17.5      0.0
+FF      setup  through a shard   306.6         315.4      -8.8
+FF      hold   through a shard   13.7          -0.9       +14.5
+======  =====  ================  ============  =========  ==========
+
+The check fails on run 17. The worst paths agree within 0.1 ps, but they
+lie in the top alone. At FF the shard's Liberty is optimistic for hold
+across the shard's edge. The path from u_shard4's csr_rdata[19] register
+into the top's register port reads +16.8 ps through the model and -0.9 ps
+flat. Its cause has not been traced. The shard's clock tree sits in the
+model as fixed arcs, which the top's 5% early and late derates may not
+split as they do in flat timing, and that is to be checked first. Until
+then, hold across the shard's edge at FF is taken from flat timing. At SS
+the flat path lists (ten a group in run 17) hold no path across a shard's
+edge that settles its worst, so those two rows fail unsettled. Flat timing
+lists 40 paths a group from now on.
 
 8. Obligations of the Pipelines and the Register Initiator
 ===========================================================
