@@ -325,13 +325,16 @@ The check fails on run 17. The worst paths agree within 0.1 ps, but they
 lie in the top alone. At FF the shard's Liberty is optimistic for hold
 across the shard's edge. The path from u_shard4's csr_rdata[19] register
 into the top's register port reads +16.8 ps through the model and -0.9 ps
-flat. Its cause has not been traced. The shard's clock tree sits in the
-model as fixed arcs, which the top's 5% early and late derates may not
-split as they do in flat timing, and that is to be checked first. Until
-then, hold across the shard's edge at FF is taken from flat timing. At SS
-the flat path lists (ten a group in run 17) hold no path across a shard's
-edge that settles its worst, so those two rows fail unsettled. Flat timing
-lists 40 paths a group from now on.
+flat. The model's arc from core_clk to csr_rdata[19] takes 239.0 ps, where
+flat timing's early path over the same cells takes 225.2 ps, or 237.1 ps
+without its 0.95 early derate. The model's hold side thus appears to lack
+the early derate of the shard's own clock tree and output path. The clock
+gate that drives the shard's clock pin is 3.2 ps later with the model's
+pin load as well. Until the views carry that derate, hold across the
+shard's edge is taken from flat timing. At SS the flat path
+lists (ten a group in run 17) hold no path across a shard's edge that
+settles its worst, so those two rows fail unsettled. Flat timing lists 40
+paths a group from now on.
 
 8. Obligations of the Pipelines and the Register Initiator
 ===========================================================
