@@ -10,9 +10,69 @@
 # early. Each pin gate is moved beside its shard's clock pin, so that the
 # gated branch to the shard is short and the tree builder can start it
 # late, and is legalized from there.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc is_register { cell } {
+  return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$cell getMaster] getName]]
+}
+
+# Cells from a pin gate's ENA back to the pin_enable OR, the gates that
+# drive only that OR, and the shard's release registers
+proc enable_logic { block gate index } {
+  set cells {}
+  set net [[$gate findITerm ENA] getNet]
+  set enable_net [$block findNet "u_clock_control.g_shard\\\[$index\\\].pin_enable"]
+  if { $enable_net == "NULL" } {
+    error "pre_cts: no net pin_enable for shard $index"
+  }
+  while { $net != $enable_net } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match "BUF*" [[$driver getMaster] getName]] } {
+      error "pre_cts: the enable of [$gate getName] does not reach pin_enable through buffers"
+    }
+    lappend cells $driver
+    set net [[lindex [$driver getITerms] 0] getNet]
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set or_cell [net_driver $enable_net]
+  if { $or_cell == "NULL" || [is_register $or_cell] } {
+    error "pre_cts: pin_enable of shard $index has no gate driving it"
+  }
+  lappend cells $or_cell
+  foreach iterm [$or_cell getITerms] {
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set input_net [$iterm getNet]
+    set input_driver [net_driver $input_net]
+    if { $input_driver != "NULL" && ![is_register $input_driver] && [llength [$input_net getITerms]] == 2
+         && ![string match "BUF*" [[$input_driver getMaster] getName]] } {
+      lappend cells $input_driver
+    }
+  }
+  foreach cell [$block getInsts] {
+    if { [regexp "^u_clock_control\\.g_shard\\\\\\\[$index\\\\\\\]\\.(hold_open|release_count)" [$cell getName]] } {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set moved 0
+set followed 0
 foreach gate [$block getInsts] {
   if { ![regexp {^u_clock_control\.g_shard\\\[(\d+)\\\]\.u_pin_gate\.gate$} [$gate getName] -> index] } {
     continue
@@ -31,13 +91,25 @@ foreach gate [$block getInsts] {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   incr moved
+
+  # The gate's enable logic goes with it: the OR of the shard's busy and
+  # the hub's requests, the buffers behind it and the shard's own release
+  # registers. Left where global placement put them, in the hub, busy ran
+  # from shard 7 down to the OR and back up to the gate, and the enable
+  # missed the gate's early edge by 105 ps at global route (run 18).
+  set followers [enable_logic $block $gate $index]
+  foreach cell $followers {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr followed [llength $followers]
 }
 if { $moved != 8 } {
   error "pre_cts: moved $moved shard pin gates, expected 8"
 }
 detailed_placement
 check_placement
-puts "pre_cts: $moved shard pin gates placed at their shards' clock pins"
+puts "pre_cts: $moved shard pin gates placed at their shards' clock pins, with $followed cells of their enable logic"
 
 # ---------------------------------------------------------------------------
 # Clock wires
