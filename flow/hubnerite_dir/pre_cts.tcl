@@ -69,10 +69,82 @@ proc enable_logic { block gate index } {
   return $cells
 }
 
+# The OR that makes pin_enable also feeds the slice gate in the hub,
+# through the OR with the shard's requests. A copy of it, and of the gates
+# that drive only it, stays where it was placed and feeds every load of
+# pin_enable but the pin gate's branch, so that neither gate's enable
+# crosses between the hub and the shard twice.
+proc split_enable { block gate index } {
+  set enable_net [$block findNet "u_clock_control.g_shard\\\[$index\\\].pin_enable"]
+  set or_cell [net_driver $enable_net]
+
+  # The pin gate's branch: its ENA, or the first buffer towards it
+  set branch [$gate findITerm ENA]
+  while { [$branch getNet] != $enable_net } {
+    set driver [net_driver [$branch getNet]]
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set branch $iterm
+      }
+    }
+  }
+
+  set copy_net [odb::dbNet_create $block "pin_enable_hub_net_$index"]
+  set or_copy [odb::dbInst_create $block [$or_cell getMaster] "pin_enable_hub_$index"]
+  $or_copy setLocation {*}[$or_cell getLocation]
+  $or_copy setPlacementStatus PLACED
+  set feeder 0
+  foreach iterm [$or_cell getITerms] {
+    set copy_iterm [$or_copy findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $copy_iterm connect $copy_net
+      continue
+    }
+    if { ![$iterm isInputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set input_net [$iterm getNet]
+    set input_driver [net_driver $input_net]
+    if { $input_driver != "NULL" && ![is_register $input_driver] && [llength [$input_net getITerms]] == 2
+         && ![string match "BUF*" [[$input_driver getMaster] getName]] } {
+      set feeder_net [odb::dbNet_create $block "pin_enable_hub_net_${index}_$feeder"]
+      set feeder_copy [odb::dbInst_create $block [$input_driver getMaster] "pin_enable_hub_${index}_$feeder"]
+      $feeder_copy setLocation {*}[$input_driver getLocation]
+      $feeder_copy setPlacementStatus PLACED
+      foreach feeder_iterm [$input_driver getITerms] {
+        set feeder_copy_iterm [$feeder_copy findITerm [[$feeder_iterm getMTerm] getName]]
+        if { [$feeder_iterm isOutputSignal] } {
+          $feeder_copy_iterm connect $feeder_net
+        } elseif { [$feeder_iterm isInputSignal] && [$feeder_iterm getNet] != "NULL" } {
+          $feeder_copy_iterm connect [$feeder_iterm getNet]
+        }
+      }
+      $copy_iterm connect $feeder_net
+      incr feeder
+    } else {
+      $copy_iterm connect $input_net
+    }
+  }
+
+  set loads 0
+  foreach iterm [$enable_net getITerms] {
+    if { [$iterm isInputSignal] && $iterm != $branch } {
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr loads
+    }
+  }
+  if { $loads == 0 } {
+    error "pre_cts: pin_enable of shard $index has no load beside the pin gate's branch"
+  }
+  return [expr { 1 + $feeder }]
+}
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set moved 0
 set followed 0
+set copied 0
 foreach gate [$block getInsts] {
   if { ![regexp {^u_clock_control\.g_shard\\\[(\d+)\\\]\.u_pin_gate\.gate$} [$gate getName] -> index] } {
     continue
@@ -97,6 +169,7 @@ foreach gate [$block getInsts] {
   # registers. Left where global placement put them, in the hub, busy ran
   # from shard 7 down to the OR and back up to the gate, and the enable
   # missed the gate's early edge by 105 ps at global route (run 18).
+  incr copied [split_enable $block $gate $index]
   set followers [enable_logic $block $gate $index]
   foreach cell $followers {
     $cell setLocation $x $y
@@ -107,9 +180,11 @@ foreach gate [$block getInsts] {
 if { $moved != 8 } {
   error "pre_cts: moved $moved shard pin gates, expected 8"
 }
+source $::env(FLOW_COMMON)/connect_supply.tcl
 detailed_placement
 check_placement
-puts "pre_cts: $moved shard pin gates placed at their shards' clock pins, with $followed cells of their enable logic"
+puts "pre_cts: $moved shard pin gates placed at their shards' clock pins, with $followed cells of their enable logic;\
+ $copied cells copied for the slice gates"
 
 # ---------------------------------------------------------------------------
 # Clock wires
