@@ -214,7 +214,7 @@ top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_
 TOP_ECO_MARGINS       = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
                         ECO_SHARD_HOLD_MARGIN=25
 top_eco_after        := route
-top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
+top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
 top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
 # In run 17 the repair's detailed route stopped in its third round, 45
 # minutes in, on a scan-enable pin without an access point (DRT-1231 at

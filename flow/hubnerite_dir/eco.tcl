@@ -87,6 +87,8 @@ foreach inst $locked {
 check_placement -verbose
 
 # Reroute the touched nets, keep every other wire
+source $::env(TOP_FLOW_DIR)/eco_pin_wires.tcl
+lappend summary "route   [dict size $cut_nets] kept nets cut at a pin on a gcell line, rerouted"
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -94,25 +96,33 @@ dict for {name net} $touched_nets {
   }
 }
 global_route -end_incremental -allow_congestion
+
+# The stage stops unless the route ends clean. The router's own count and
+# the report it writes must agree.
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-if { ![design_is_routed] } {
-  error "eco: design has unrouted nets"
-}
-set violations 0
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 1
+set violations [detailed_route_num_drvs]
+set reported 0
 if { [file exists $drc_report] } {
   set report [open $drc_report]
   foreach line [split [read $report] "\n"] {
-    if { [string match "*violation type:*" $line] } {
-      incr violations
+    if { [string match "violation type:*" $line] } {
+      incr reported
     }
   }
   close $report
 }
-if { $violations == 0 && [file exists $drc_report] && [file size $drc_report] > 0 } {
-  error "eco: $drc_report holds no violation that this script can read"
+if { $reported != $violations } {
+  error "eco: detailed route counts $violations violations, $drc_report holds $reported"
 }
-lappend summary "route   $violations violations left ($drc_report)"
+if { $violations > 0 } {
+  error "eco: detailed route left $violations violations ($drc_report)"
+}
+if { ![design_is_routed] } {
+  error "eco: design has unrouted nets"
+}
+lappend summary "route   0 violations left ($drc_report)"
 
 filler_placement $::env(FILL_CELLS)
 source $::env(FLOW_COMMON)/connect_supply.tcl
