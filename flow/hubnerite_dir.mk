@@ -218,9 +218,17 @@ top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tc
 top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
 # In run 17 the repair's detailed route stopped in its third round, 45
 # minutes in, on a scan-enable pin without an access point (DRT-1231 at
-# g_pipeline[0].u_ingress.g_class[0].u_queue/g_entry[1].stored_data[2]).
-# Until that is mended, TOP_ROUTE_REPAIR = 0 passes the routed database on
-# unrepaired, as before run 17, and eco.txt says so.
+# g_pipeline[0].u_ingress.g_class[0].u_queue/g_entry[1].stored_data[2]):
+# a kept wire cut on the pin at a gcell line (eco_pin_wires.tcl). With the
+# 39 such nets rerouted, the stage ran to its end on run 17's database on
+# 6 threads: 1 h 48 min, 21.1 GiB at its peak, 0 violations after seven
+# rounds. On a new extraction hold at FF went from -17.5 to +5.2 ps and
+# setup at SS from +6.4 to +14.5 ps, but slew pins at SS rose from 37 to
+# 82, 58 of them in u_control_registers where 35 buffers were added, and
+# two capacitance pins appeared. The repair warns that it has no wire
+# estimate for the nets that it changes (EST-0027), which is the likely
+# cause, not yet tried. Until that is mended, TOP_ROUTE_REPAIR = 0 passes
+# the routed database on unrepaired, and eco.txt says so.
 TOP_ROUTE_REPAIR     ?= 0
 top_eco_repair        = $(if $(filter 1,$(TOP_ROUTE_REPAIR)),\
                         $(call top_final_run,$(TOP_FLOW_DIR)/eco.tcl,5_5_eco,ECO_THREADS=$(TOP_ROUTE_THREADS) \

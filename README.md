@@ -34,7 +34,11 @@ overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells, all at the west end
 of the channel between the first two shard rows; global route now allows
 that congestion after its repairs, and detailed route left no violation.
 The repair stage on the routed top stopped on a pin without an access
-point (DRT-1231) and is off until mended.
+point (DRT-1231): a kept wire cut on the pin at a gcell line. With such
+nets rerouted, the stage ran to its end on run 17's routed top with no
+violation left, and fixed hold (+5.2 ps at FF), but left 82 slew pins at
+SS against 37, likely because it has no wire estimate for the nets it
+changes (EST-0027). It stays off.
 
 The top's sign-off ends SIGNOFF FAIL. Size (27,952 counted cells) and
 levels are closed, and their pending rows were removed after the run. Its
@@ -54,7 +58,7 @@ RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 left for the crypto block. The shard's core is fixed with it at
 106.92 x 114.21 um.
 
-The next work is the repair stage on the routed top (DRT-1231), which
+The next work is the repair stage on the routed top in a whole run, which
 was written for the hold and slew misses; the port skew, which grew from
 83.1 ps in run 12 to 152.7 ps, its cause not yet read; the top's VDD drop
 in both IR checks; and the congestion at the west end of the first
@@ -81,7 +85,7 @@ it.
 | Top setup and hold after the clock tree | 0 ps | +26.4 ps SS, +15.0 ps FF (estimated wires) | run 17 | met at that stage |
 | Top global route | no overflow | overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells after the first route, 25 gcells after the repairs, all at the west end of the first channel; kept for detailed route | run 17 | open |
 | Top detailed route | no violation | none left after 8 rounds, 77 minutes on 12 threads | run 17 | met |
-| Top repair on the routed database | runs to its end | stopped in its detailed route on a pin without access (DRT-1231); off since | run 17 | open |
+| Top repair on the routed database | runs to its end | on run 17's routed top, 0 violations after seven rounds, 1 h 48 min on 6 threads; hold +5.2 ps at FF, slew pins at SS 37 to 82; off in make runs | run 17 | open |
 | Top setup slack at SS, extracted | 0 ps | +6.4 ps | top sign-off, run 17 | met |
 | Top hold slack at FF, extracted | 0 ps | -17.5 ps on 30 scan endpoints (egress to ingress and register flops), both modes | top sign-off, run 17 | open |
 | Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.681 ns at a flop's scan input, 0.673 ns at a long-wire buffer), no capacitance pin | top sign-off, run 17 | open |
@@ -132,9 +136,11 @@ the content of their inputs changes. Every flow stage runs on a fixed
 thread count, since the placer and router give other results at another
 count: eight, and twelve for the top's detailed route, which runs alone.
 The top's route can end with a repair stage on the routed, extracted
-database, which reroutes only the nets that it changes and takes about
-20 GB of memory. It is off (`TOP_ROUTE_REPAIR=1` turns it on), since its
-detailed route stopped on a pin without an access point in run 17.
+database, which reroutes the nets that it changes and the kept nets whose
+wire is cut on a pin at a gcell line, and takes about 22 GB of memory. It
+is off (`TOP_ROUTE_REPAIR=1` turns it on): its detailed route stopped on
+such a pin in run 17, and the mended stage, run only on run 17's
+database so far, left more slew pins than it found.
 
 ## Documents
 
