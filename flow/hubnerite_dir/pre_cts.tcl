@@ -23,8 +23,10 @@ proc is_register { cell } {
   return [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$cell getMaster] getName]]
 }
 
-# Cells from a pin gate's ENA back to the pin_enable OR, the gates that
-# drive only that OR, and the shard's release registers
+# Cells from a pin gate's ENA back to the pin_enable OR, and the gates that
+# drive only that OR. The shard's release registers stay in the hub: beside
+# the far shards they stretched the register tree, and the port registers
+# of pipeline 0 were clocked 128 ps after the mean (run 18, third attempt).
 proc enable_logic { block gate index } {
   set cells {}
   set net [[$gate findITerm ENA] getNet]
@@ -59,11 +61,6 @@ proc enable_logic { block gate index } {
     if { $input_driver != "NULL" && ![is_register $input_driver] && [llength [$input_net getITerms]] == 2
          && ![string match "BUF*" [[$input_driver getMaster] getName]] } {
       lappend cells $input_driver
-    }
-  }
-  foreach cell [$block getInsts] {
-    if { [regexp "^u_clock_control\\.g_shard\\\\\\\[$index\\\\\\\]\\.(hold_open|release_count)" [$cell getName]] } {
-      lappend cells $cell
     }
   }
   return $cells
@@ -165,10 +162,10 @@ foreach gate [$block getInsts] {
   incr moved
 
   # The gate's enable logic goes with it: the OR of the shard's busy and
-  # the hub's requests, the buffers behind it and the shard's own release
-  # registers. Left where global placement put them, in the hub, busy ran
-  # from shard 7 down to the OR and back up to the gate, and the enable
-  # missed the gate's early edge by 105 ps at global route (run 18).
+  # the hub's requests, and the buffers behind it. Left where global
+  # placement put them, in the hub, busy ran from shard 7 down to the OR
+  # and back up to the gate, and the enable missed the gate's early edge
+  # by 105 ps at global route (run 18).
   incr copied [split_enable $block $gate $index]
   set followers [enable_logic $block $gate $index]
   foreach cell $followers {
