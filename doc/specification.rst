@@ -783,8 +783,8 @@ hub strip, centre tier       both crossbars, the class queues, the
                              credit counters
 west arm                     six shards in two columns of three
 south-east arm               two shards side by side above the hub strip
-west edge                    register_port, register_sync,
-                             control_registers, reset_control
+hub strip, west end          register_port, register_sync and
+                             control_registers, beside their pins
 ===========================  ==============================================
 
 Every shard is placed unrotated with its pins facing south. Channels
@@ -833,8 +833,13 @@ the timing-driven placer arranges.
 All shard signal pins are on the south edge on M5. From west to east they
 are the ``csr_`` and ``req_`` groups, rst_n, core_clk and busy at the
 centre, then the ``rsp_`` group and the scan ports with test_mode. The top's pipeline pins
-are to be placed on the south edge on M5 in pipeline order, and the
-register, clock, reset and scan pins on the west edge.
+are placed on the south edge on M5 in pipeline order. The clock, reset and
+scan pins and the register port are placed on the west edge on M4, level
+with the hub strip (y 2.16 to 100.71 um), the test pins low and the
+register port above them. Placed on the north half of the west edge, the
+register port drew control_registers into the west end of the channel
+between the first two shard rows, and the top's first global route
+overflowed there (run 17).
 
 12. Power Grid
 ==============
@@ -849,9 +854,12 @@ The top's grid is a mesh on M8 and M9, fed from bumps on a 50 um grid over
 the L, with VDD and VSS alternating. A bump stands wherever its 16 um pad
 lies inside the L, so the grid starts 25 um from the south and west edges
 and its last row and column lie 12.6 and 17.5 um from the north and east
-edges. The M8 straps are 1.6 um wide with VDD and VSS 2.35 um apart. Their
-pitch of 8.083 um is a sixteenth of the shard rows' 129.33 um pitch, so that
-a strap of each net runs in every channel between the shard rows. The M9
+edges. The M8 straps are 1.6 um wide with VDD and VSS 0.42 um apart. Their
+pitch of 4.0415 um is a thirty-second of the shard rows' 129.33 um pitch,
+so that straps of each net run in every channel between the shard rows.
+M8 carries the mesh's east-west current, and at twice the pitch the M5
+straps in the channel between the second and third columns stood 9.3 mV
+down (run 17). The M9
 straps are 0.95 um wide at a 3.95 um pitch. The mesh reaches each shard's
 M6 pins through stacked vias at every crossing with an M9 strap of the same
 net, which use M7 landing pads over the shards. The M9 pitch is set by the
@@ -859,8 +867,9 @@ drop at the shards, because sign-off draws a shard's whole current at the
 middle of its M6 pins: at the earlier 7.9 um pitch the drop there was
 14.7 mV against the top's 11.2 mV share. In the hub strip and along the
 west edge the top's own cells use M1 and M2 rails like the shard's and M5
-straps, which stacked vias tie up to M8, so that M6 and M7 stay free for
-signals.
+straps 5.4 um apart, which stacked vias tie up to M8, so that M6 and M7
+stay free for signals. At 10.8 um the rails between the straps cost a
+clock buffer at the far side of a channel 3.7 mV (run 17).
 
 13. Layers
 ==========

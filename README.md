@@ -12,16 +12,13 @@ of eight ways in eight 256x32 SRAMs with SEC-DED protection, a transaction
 table of in-flight recalls, per-line wait queues and the recall engine. It
 is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
-![Routed shard](runs/pictures/shard_routed.png)
-
-The routed shard (run 16), as a placement picture: the eight 256x32 SRAMs
-along the north edge, the logic below them, and the pins on the south edge.
-
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 17, the final report's routing picture): the eight
-shards in an L, the hub along the south edge, the pipeline ports on the
-south and west edges, and the crypto quarter empty at the north-east.
+The routed top (run 18, the final report's routing picture): the eight
+shards in an L, the hub along the south edge with the pipeline ports under
+it, the register port and test pins on the west edge beside the hub, and
+the crypto quarter empty at the north-east. The routed shard is
+runs/pictures/shard_routed.png.
 
 ## Status
 
