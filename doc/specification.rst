@@ -1069,28 +1069,29 @@ The budgets that the sign-off limits and the project's own scripts hold
 are listed in the following table, with the figures reached so far.
 
 ================================  ====================  ===================
-Item                              Budget                Figure so far
+Item                              Budget                Figure, run 18
 ================================  ====================  ===================
-Shard ports                       750 ps outside,       +17.3 ps worst
-                                  500 ps inside         slack, placed
-Pipeline ports                    500 ps input, 560 ps  top +4.0 ps worst
-                                  output delay          slack, placed
-Register port                     5 ns in and out       top +4.0 ps worst
-                                  against reg_clk       slack, placed
-Static IR drop at full load       shard 0.8%, top 1.6%  shard estimate
-                                                        only
-Cells, shard                      25,000 (ceiling       25,320 placed
-                                  50,000)
-Cells, top                        15,000 (ceiling       34,082 synthesized,
-                                  30,000)               40,897 placed
-Idle standard-cell power          at most 15% of full   not measured
-                                  load, no SRAM
+Shard ports                       750 ps outside,       shard setup +19.5
+                                  500 ps inside         ps at SS, signed
+                                                        off
+Pipeline ports                    500 ps input, 560 ps  top setup +11.0 ps
+                                  output delay          at SS, routed
+Register port                     5 ns in and out       met in sign-off
+                                  against reg_clk
+Static IR drop at full load       shard 0.8%, top 1.6%  top VDD 1.41%, VSS
+                                                        1.74% (sign-off)
+Cells, shard                      25,000 (ceiling       29,953 synthesized,
+                                  50,000)               28,676 final
+Cells, top                        28,000 (ceiling       27,952 counted,
+                                  30,000 counted)       46,765 final
+Idle standard-cell power          at most 15% of full   5.6% of 65.8 mW, no
+                                  load, no SRAM         SRAM enabled
                                   enabled
-Quarter-load standard-cell power  at most 40% of full   not measured
+Quarter-load standard-cell power  at most 40% of full   34.5%
                                   load
-SLVT share                        at most 35% of cells  shard 0%, top 0.1%
-                                  at each level         (placed)
-Shard utilization                 54% at the start      53.9%
+SLVT share                        at most 35% of cells  shard 0.7%, top
+                                  at each level         1.6% (final)
+Shard utilization                 54% at the start      56.7% final
 ================================  ====================  ===================
 
 Idle means the ports are up and the credits exchanged, with no requests.
@@ -1248,22 +1249,22 @@ Stage                  Shard                      Top
 =====================  =========================  =========================
 Synthesis              29,953 cells, one flop     27,952 cells counted,
                        per RTL register           flops stored inverted
-Floorplan, power grid  built, 56.5% of the fixed  built, bumps wherever a
-                       core                       pad fits, M9 at 3.95 um
-Placement              built, setup met at SS     built, +39.3 ps at SS
+Floorplan, power grid  built, 56.5% of the fixed  built, register port
+                       core                       beside the hub, M5 at
+                                                  5.4 um, M8 at 4.04 um
+Placement              built, setup met at SS     built, +60.4 ps at SS
 Scan stitching         built, four chains         built, five chains
-Clock tree             built                      built, +26.4 ps SS and
+Clock tree             built                      built, +21.6 ps SS and
                                                   +15.0 ps FF (estimated)
-Global route           no overflow                overflow in 17 gcells at
-                                                  the first channel's west
-                                                  end, kept for detailed
-                                                  route
-Detailed route, GDS    no violation, +19.5 ps SS  no violation, +6.4 ps SS
-                       and +7.7 ps FF extracted   and -17.5 ps FF extracted
-Repair after routing   not used                   off: stopped on a pin
-                                                  without access (DRT-1231)
+Global route           no overflow                no overflow
+Detailed route, GDS    no violation, +19.5 ps SS  no violation, +11.0 ps
+                       and +7.7 ps FF extracted   SS and -3.4 ps FF
+                                                  extracted
+Repair after routing   not used                   off: runs to its end,
+                                                  but added slew pins on
+                                                  run 17's top
 Views                  one corner a session       one corner a session
 Sign-off               SIGNOFF PASS               open (see the README)
 =====================  =========================  =========================
 
-The figures are those of run 17.
+The figures are those of run 18.

@@ -170,3 +170,122 @@ other four endpoints were not read.
 The routed top is runs/pictures/top_routed.png (the final report's routing
 picture, reduced to 12 colours), and the placed top
 runs/pictures/top_placed_run18.png.
+
+Sign-off of the top
+===================
+
+``signoff run signoff/hubnerite_dir.toml --out build/signoff/hubnerite_dir
+-j 8 --record`` ran from 06:23 to 07:25 beside the own checks, with the
+pending rows of run 17:
+
+::
+
+   SIGNOFF OPEN hubnerite_dir (not signed off): 26 passed; open: ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, faults,
+   record
+
+The record check wrote 23 figures to runs/signoff.csv. The figures are
+compared with run 17's in the following table.
+
+==============================  =====================  =====================
+Figure                          Run 17                 Run 18
+==============================  =====================  =====================
+setup slack at SS               +6.4 ps                +11.0 ps
+hold slack at FF                -17.5 ps, 30           -3.4 ps, 9 endpoints
+                                endpoints
+slew pins at SS                 37, worst 0.681 ns     35, worst 0.452 ns
+port skew at SS                 152.7 ps, 94 of 1,080  135.2 ps, 65 of 1,079
+                                over                   over
+clock-pin slew at TT            met                    91.5 ps, 6 pins
+sign-off drop VDD / VSS         1.87% / 1.56%          1.41% / 1.74%
+power                           196.0 mW               195.5 mW
+wire                            1,311,210 um           1,294,110 um
+cell area                       8,286.3 um2            8,179.3 um2
+mutants (all, control)          27/30, 19/20           27/30, 19/20
+coverage (lines, branches)      99.6%, 99.3%           99.6%, 99.3%
+DRC, LVS, equivalence           pass                   pass
+==============================  =====================  =====================
+
+The equivalence check passes with the copied enable ORs. The surviving
+mutants are those of run 17 (20, 24, 27 and 99), three of which the clock
+gating testbench catches outside the sign-off draw.
+
+Port skew is now worst at the reset branch registers beside shards 4 to 7
+(u_reset_control.g_shard_pin[5].branch_n at 881.8 ps against the mean of
+746.6 ps at SS), which are port registers through the asynchronous clear
+of the reset synchronizer. The clock-pin slew miss is one leaf net of
+shard 1's slice clock, driven from (287.9, 95.3) um, whose seven loads
+span 100 um, from u_response_crossbar/g_shard[1].credit_return at 237.7
+um to the response buffer's registers at 332 to 338 um.
+
+The drop on VSS grew at the west side of the channel between the second
+and third columns, where the clock buffers stand (clkbuf_1_0_1_core_clk
+and delaybuf_118_core_clk at 242.46, 124.74 um). Over the shard rows that
+channel still holds one pair of M5 straps (VSS at 247.16 um, VDD at
+247.35 um): with the 5.4 um pitch the pairs at 241.76 um and 252.56 um
+fall inside the shards' halos and are cut, as in run 17, where pdngen's
+channel repair had put one pair at 246.35 um. In sign-off the cells beside
+the strap stand 6.2 mV down on VSS, and the buffers 4.7 um west of it
+12.1 mV: half of the drop is in the M1 and M2 rails. The maps are
+runs/pictures/ir_top_vdd.png and ir_top_vss.png (own check, 1.25 times
+full load).
+
+Own checks
+==========
+
+The own checks ran in the second lane, from 06:23.
+
+==================  ======  ====================================================
+Check               Result  Figures
+==================  ======  ====================================================
+four-state          pass    no control output unknown after reset
+clock gating        pass    2,918 core cycles; 14,000 gate cycles running,
+                            41,616 stopped
+scan shift, shard   pass    4 chains, 806 bits, none wrong
+scan shift, top     pass    37 chains, 41,540 bits, none wrong
+flat timing         fail    setup +11.0 ps at SS; hold -10.4 ps at FF on 81
+                            endpoints, the output ports of pipelines 6 and 7
+design share        pass    SLVT shard 0.7%, top 1.6%; utilization shard
+                            56.7%, top 48.2%
+power ratio         pass    idle 5.6%, quarter 34.5% of 65.8 mW; no SRAM
+                            enabled at idle
+IR drop             fail    top VSS 2.06% (14.4 mV) against 2.0%; top VDD
+                            1.63%; shard 0.26% and 0.32%; sums 1.89% and
+                            2.38% against 3.0%
+==================  ======  ====================================================
+
+Flat timing counts the port budgets from the register nearest the mean
+arrival of every register, the shards' included (at FF
+u_shard5/u_input.entry[0][155]), where sign-off counts them from the top's
+own registers. Against that mean the egress registers of pipelines 6 and 7
+launch early enough that hold at their output ports misses by up to
+10.4 ps; sign-off reads those ports as met.
+
+Not done, and next
+==================
+
+- The repair stage on the routed top was not run. On run 17's routed top
+  it now runs to its end (the DRT-1231 stop was a kept wire cut on a pin
+  at a gcell line), meets hold and gains setup, but adds slew pins (37 to
+  82). It reports no wire estimate for the nets it changes (EST-0027);
+  that is the first thing to change. Run 18's nine hold endpoints
+  (24.7 ps in all) are its first use.
+- Port skew: the reset branch registers stand beside shards 4 to 7 and are
+  clocked late there. They are port registers through the reset
+  synchronizer's clear, so they must be balanced with the hub's port
+  registers or placed with them.
+- Clock-pin slew: the slice clock leaf of shard 1 spans 100 um; the
+  gated trees need the same cluster diameter as the main tree.
+- Sign-off drop on VSS and the own check's VSS: an M5 offset that puts a
+  strap pair at each side of every vertical channel, or the clock buffers
+  kept off the channel's edge.
+- Flat timing: its port budgets count from a mean that takes in the
+  shards' registers, where sign-off's do not. Which reference the
+  integration notes promise decides whether the check or the design
+  changes.
+- The shard's Liberty reads hold across the shard's edge about 15 ps more
+  optimistic than flat timing (doc/integration.rst section 7.2); the
+  top's repairs see the model, so paths from the shards' outputs need a
+  margin of their own.
+- The mutants of the top were drawn afresh on the new netlist; the
+  survivors are run 17's.

@@ -36,6 +36,10 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 16   top, all changes, M9 3.95 um    global rt.  n/r      n/r       n/r     179       n/a    n/r       2115de2
 17   shard, clean rebuild            GDS         +19.5    0         +7.7    0         0      4,111     d59f076
 17   top, congestion allowed         GDS         +6.4     0         -17.5   179       0      n/r       cc160b5
+18   shard, die-area goal            sign-off    +19.5    0         +7.7    0         0      4,111     365e8a8
+18   top, pins beside the hub        clock tree  +21.6    0         +15.0   0         n/a    7,353     15fac96
+18   top, first tree routed          global rt.  -103.2   n/r       +15.0   0         n/a    n/r       95a42b4
+18   top, pin gate enables moved     GDS         +11.0    0         -3.4    0         0      8,179     e5aa0e8
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -56,6 +60,10 @@ to 15 are trials of one flow change each on run 11's inputs: run 13 a
 synthesis alone, run 14 through placement and run 15 through the clock
 tree on estimated wires. Run 17's top row is read as run 12's, with its
 overflow from the first global route before repair (25 gcells after the
-repairs), and with the repair stage on the routed top not run.
+repairs), and with the repair stage on the routed top not run. Run 18's
+first top row is the first tree of the new floorplan, with the placed
+area; its second is the global route of that tree, stopped on the pin gate
+enable; its third the kept run, read as run 17's, with the final area from
+the design-share script and its overflow from the first global route.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -22,86 +22,89 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off. Run 17 (runs/17_top_global_route.rst,
-commits d59f076 and cc160b5) is one `make signoff` from an empty build
-folder, the first since run 12 to route the top and to run every check
-at both levels. The shard ends `signoff` with SIGNOFF PASS (27 checks),
-with run 16's figures. The top's first global route ends with an
-overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells, all at the west end
-of the channel between the first two shard rows; global route now allows
-that congestion after its repairs, and detailed route left no violation.
-The repair stage on the routed top stopped on a pin without an access
-point (DRT-1231): a kept wire cut on the pin at a gcell line. With such
-nets rerouted, the stage ran to its end on run 17's routed top with no
-violation left, and fixed hold (+5.2 ps at FF), but left 82 slew pins at
-SS against 37, likely because it has no wire estimate for the nets it
-changes (EST-0027). It stays off.
+The design is not signed off. Run 18 (runs/18_top_floorplan.rst, commit
+e5aa0e8 for the top's stages) rebuilt the top from its floorplan on run
+17's shard, with the register port and test pins moved beside the hub, the
+register units in a box at the hub's west end, denser M5 and M8 supply
+straps, and the shard pin gates' enable logic moved to the gates. The
+shard ends `signoff` with SIGNOFF PASS (29 checks, with the new die-area
+goal). The top's global routes now end with no overflow (run 17: 179 in
+17 gcells), and detailed route left no violation.
 
-The top's sign-off ends SIGNOFF FAIL. Size (27,952 counted cells) and
-levels are closed, and their pending rows were removed after the run. Its
-misses, each in `signoff/pending` with its figure, are hold at FF (-17.5
-ps on 30 scan endpoints), slew (37 pins at SS), port skew (152.7 ps at
-SS) and the sign-off drop (1.87% VDD against 1.6%). Of the own checks,
-flat timing (the same hold paths) and the own IR drop (top VDD 2.14%
-against 2.0%) fail; the four-state, clock gating, scan shift, design
-share and power ratio checks pass, and every own check's fault target
-saw its check fail. A second whole run of the top's sign-off on run 17's
-build, with the pending rows as they now stand, ended SIGNOFF OPEN: 27
-checks pass, and ir, slack, clocks and electrical fail only on pending
-rows (runs/17_top_global_route.rst).
+The top's sign-off of run 18 ends SIGNOFF OPEN: 26 checks pass, and ir,
+slack, clocks and electrical fail only on pending rows. It closes the
+sign-off drop on VDD (1.41%), and improves setup to +11.0 ps at SS, hold
+to -3.4 ps at FF on 9 endpoints (run 17: -17.5 ps on 30), slew to 35 pins
+(worst 0.452 ns against 0.681) and port skew to 135.2 ps (152.7). It
+misses, each in `signoff/pending` with its figure: hold (port registers
+into their class queues), slew, port skew, clock-pin slew at TT (91.5 ps
+on one leaf net of a slice clock, new in this run) and the sign-off drop on
+VSS (1.74% against 1.6%, at a clock buffer in the channel between the
+second and third columns, worse than run 17's 1.56%). Flat timing fails
+on hold at FF at the output ports of pipelines 6 and 7 (-10.4 ps against
+flat timing's own mean clock arrival, which includes the shards'
+registers).
+
+The repair stage on the routed top runs to its end since the DRT-1231
+cause was found (a kept wire cut on a pin at a gcell line), but on run
+17's database it left 82 slew pins against 37, so it stays off and was not
+run in run 18.
 
 RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
 left for the crypto block. The shard's core is fixed with it at
 106.92 x 114.21 um.
 
-The next work is the repair stage on the routed top in a whole run, which
-was written for the hold and slew misses; the port skew, which grew from
-83.1 ps in run 12 to 152.7 ps, its cause not yet read; the top's VDD drop
-in both IR checks; and the congestion at the west end of the first
-channel.
+The next work is the repair stage's slew (it has no wire estimate for the
+nets it changes, EST-0027) so that it can run for hold and slew; the port
+skew, now worst at the reset branch registers beside shards 4 to 7 and
+pipeline 0's port registers; the clock buffers in the channel between the
+second and third columns, which set both drop figures; and the shard
+views, whose hold arcs read about 15 ps more than flat timing across a
+shard's edge.
 
 The table gives each target with its figure and the run that measured
 it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 17 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 17 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 17 | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 18 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 18 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 18 | met |
 | Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 and 17 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off, runs 16 and 17 | met |
 | Shard utilization at the start | 54% | 56.5% in the fixed core, with one flop per RTL register (57.2% placed) | floorplan and sign-off, runs 16 and 17 | over, a stated deviation forced by the fixed outline |
-| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 and 17 | met |
-| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 and 17 | met |
-| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 and 17 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 and 17 | met |
-| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 and 17 | met |
-| Top cells (planned 15,000) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,660 final | top sign-off and design share, run 17 | met |
-| Top placed setup slack at SS | at least -62 ps at placement | +39.3 ps | run 17 | met |
-| Top setup and hold after the clock tree | 0 ps | +26.4 ps SS, +15.0 ps FF (estimated wires) | run 17 | met at that stage |
-| Top global route | no overflow | overflow of 179 (M4 115, M6 60, M2 4) in 17 gcells after the first route, 25 gcells after the repairs, all at the west end of the first channel; kept for detailed route | run 17 | open |
-| Top detailed route | no violation | none left after 8 rounds, 77 minutes on 12 threads | run 17 | met |
-| Top repair on the routed database | runs to its end | on run 17's routed top, 0 violations after seven rounds, 1 h 48 min on 6 threads; hold +5.2 ps at FF, slew pins at SS 37 to 82; off in make runs | run 17 | open |
-| Top setup slack at SS, extracted | 0 ps | +6.4 ps | top sign-off, run 17 | met |
-| Top hold slack at FF, extracted | 0 ps | -17.5 ps on 30 scan endpoints (egress to ingress and register flops), both modes | top sign-off, run 17 | open |
-| Top slew and capacitance | Liberty and SDC limits | 37 slew pins at SS (worst 0.681 ns at a flop's scan input, 0.673 ns at a long-wire buffer), no capacitance pin | top sign-off, run 17 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 152.7 ps at SS (94 of 1080 port registers over); clock-pin slew met | top sign-off, run 17 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in the run (24 pass; size and levels closed, their rows removed); SIGNOFF OPEN on the second run: 27 pass, slack (hold), electrical, clocks and ir open | top sign-off, run 17 | open |
+| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 to 18 | met |
+| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 to 18 | met |
+| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 18 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 18 | met |
+| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 18 | met |
+| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 46,765 final | top sign-off and design share, run 18 | met |
+| Top placed setup slack at SS | at least -62 ps at placement | +60.4 ps | run 18 | met |
+| Top setup and hold after the clock tree | 0 ps | +21.6 ps SS, +15.0 ps FF (estimated wires) | run 18 | met at that stage |
+| Top global route | no overflow | none after the first route and after every repair | run 18 | met |
+| Top detailed route | no violation | none left after 8 rounds, 87 minutes on 12 threads | run 18 | met |
+| Top repair on the routed database | runs to its end | on run 17's routed top, 0 violations after seven rounds, 1 h 48 min on 6 threads; hold +5.2 ps at FF, slew pins at SS 37 to 82; off, not run in run 18 | run 17 | open |
+| Top setup slack at SS, extracted | 0 ps | +11.0 ps | top sign-off, run 18 | met |
+| Top hold slack at FF, extracted | 0 ps | -3.4 ps on 9 endpoints (port registers into their class queues), both modes | top sign-off, run 18 | open |
+| Top slew and capacitance | Liberty and SDC limits | 35 slew pins at SS (worst 0.452 ns), no capacitance pin | top sign-off, run 18 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 135.2 ps at SS (65 of 1,079 port registers over); clock-pin slew 91.5 ps at TT on 6 pins of one leaf net | top sign-off, run 18 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass; slack (hold), electrical (slew), clocks (port skew, clock-pin slew at TT) and ir (VSS) open, each on a pending row | top sign-off, run 18 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Idle standard-cell power | at most 15% of full load | 6.1% of 66.3 mW | power ratio on both final netlists, run 17 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 17 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 2.14% VDD, 1.76% VSS; sum 2.40% VDD, 2.08% VSS | IR drop own check, run 17 | open (top VDD) |
-| Static IR drop in sign-off, full load | top's share 1.6% | 1.87% VDD (13.1 mV at a clock delay buffer near the hub's middle); VSS met | sign-off ir, run 17 | open |
-| Flat timing across both levels | no setup or hold miss | setup +6.4 ps at SS; hold -17.5 ps at FF (the top's scan paths), and -0.9 ps from u_shard4 into the register port | flat timing, run 17 | open |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.9% (both final) | design share, run 17 | met |
-| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 17 | met |
+| Block cells, placed (planned 215,000) | none | 276,173: the top's 46,765 final cells and 8 x 28,676 of the shard | design share, run 18 | over the plan, within both levels' size limits |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.6% of 65.8 mW; no SRAM enabled | power ratio on both final netlists, run 18 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.5% | power ratio on both final netlists, run 18 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 1.63% VDD, 2.06% VSS; sum 1.89% VDD, 2.38% VSS | IR drop own check, run 18 | open (top VSS) |
+| Static IR drop in sign-off, full load | top's share 1.6% | VDD 1.41%; VSS 1.74% (12.1 mV at a clock delay buffer in the channel between the second and third columns) | sign-off ir, run 18 | open (VSS) |
+| Flat timing across both levels | no setup or hold miss | setup +11.0 ps at SS; hold -10.4 ps at FF on 81 endpoints, the output ports of pipelines 6 and 7 against flat timing's own mean arrival | flat timing, run 18 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.6% (both final) | design share, run 18 | met |
+| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 18 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 17).
+netlist in all eight places (run 18).
 
 ## Tools
 
