@@ -92,11 +92,24 @@ Both clocks are timed with 35 ps of setup and 8 ps of hold uncertainty. No
 phase relation between them is needed, because the block crosses between
 them only in its register port synchronizers. The block builds its own
 clock trees, including its clock gates (120 at the top and 15 in each
-shard) and the trees inside the eight shards. Its insertion delay from each clock pin will be given by its
+shard) and the trees inside the eight shards. Its insertion delay from each clock pin is given by its
 Liberty view, and the chip's tree must balance the chip registers that
-talk to the block against that delay. The shard's own tree has been
-built (272 ps mean insertion at SS, 162 ps at FF, in its first routed
-run); the top's tree has not, so the block's figure is not known yet.
+talk to the block against that delay. The mean core_clk arrival at the
+top's registers is given in the following table (sign-off, run 18).
+
+======  ==========  =======================  ===========================
+Corner  Mean ps     Port registers within    Measured worst port
+                    the mean, ps             register, ps
+======  ==========  =======================  ===========================
+SS      746.6       62.5                     881.8 (135.2 off)
+TT      576.9       62.5                     698.3 (121.3 off)
+FF      481.9       62.5                     594.4 (112.4 off)
+======  ==========  =======================  ===========================
+
+The port registers do not all lie in that window yet: 65 of 1,079 are
+over at SS, the worst the reset branch registers beside shards 4 to 7,
+which count as port registers through the reset synchronizer's clear.
+The shard's own tree has 278 ps of mean insertion at SS and 166 ps at FF.
 
 Setting CONTROL[0] through the register port holds the 24 first-level
 clock gates open (one per shard and one per pipeline port). The gates
@@ -152,7 +165,7 @@ design specification states.
 6.1 Power
 ---------
 
-The power figures below are those of run 17, measured on the final
+The power figures below are those of run 18, measured on the final
 netlists of both levels with their extracted parasitics at the typical
 corner. Each window is the part of the bench's workload, quarter-load and
 idle test that the bench names, simulated on the netlists. Idle and
@@ -163,16 +176,16 @@ The standard-cell power of each level is given in the following table.
 Run         One shard  Busiest       Eight shards  Top's own  Block    Ratio
             (mean) mW  shard mW      mW            cells mW   mW
 ==========  =========  ============  ============  =========  =======  =====
-full load   6.098      6.794         48.784        17.557     66.337   1.000
-quarter     1.892      2.339         15.137        7.928      23.062   0.348
-idle        0.052      0.052         0.419         3.649      4.066    0.061
+full load   6.096      6.791         48.770        16.998     65.763   1.000
+quarter     1.892      2.338         15.132        7.554      22.683   0.345
+idle        0.052      0.052         0.419         3.270      3.687    0.056
 ==========  =========  ============  ============  =========  =======  =====
 
 The busiest shard is u_shard3 at full and quarter load. The SRAMs are kept
 out of the ratios. An SRAM counts as enabled in a window when the
 simulation shows its chip enable (ce_in) high for some part of it, and its
 power is then estimated at 1.2 mW, or 0.05 mW when disabled. No SRAM may be
-enabled in the idle window. The SRAM figures of run 17 are given in the
+enabled in the idle window. The SRAM figures of run 18 are given in the
 following table. Both power columns rest on the typical-only SRAM view and
 are estimates.
 
@@ -187,7 +200,7 @@ idle        0        64        3.2 (estimate)    8.250 (estimate)
 6.2 IR Drop
 -----------
 
-The drop figures of run 17 are given in the following table, at 1.25 times
+The drop figures of run 18 are given in the following table, at 1.25 times
 the full-load power of section 6.1 with every SRAM enabled at 1.2 mW. They
 rest on that SRAM estimate and are estimates. The shard is solved with the
 cell power of its busiest copy (u_shard3) and fed at its M6 supply pins,
@@ -200,17 +213,18 @@ Level  Rail  Power  Drop mV  Drop %  Limit   Worst point x, y    Instance at the
 =====  ====  =====  =======  ======  ======  ==================  ===============================
 shard  VDD   20.5   1.80     0.26    1.0     17.928, 84.510      clkbuf_3_5__f_u_lookup.unit_clock
 shard  VSS   20.5   2.26     0.32    1.0     17.928, 84.240      clkbuf_3_5__f_u_lookup.unit_clock
-top    VDD   179.0  15.00    2.14    2.0     242.460, 125.550    delaybuf_100_core_clk
-top    VSS   179.0  12.30    1.76    2.0     191.808, 99.360     wire9920
-sum    VDD          16.80    2.40    3.0
-sum    VSS          14.56    2.08    3.0
+top    VDD   178.0  11.40    1.63    2.0     242.460, 124.470    clkbuf_1_0_1_core_clk
+top    VSS   178.0  14.40    2.06    2.0     242.460, 124.740    delaybuf_118_core_clk
+sum    VDD          13.20    1.89    3.0
+sum    VSS          16.66    2.38    3.0
 =====  ====  =====  =======  ======  ======  ==================  ===============================
 
-The top's VDD drop is over its 2.0% share, so the drop check fails on run
-17, while both sums stay within 3%. The top's worst point is a core_clk
-delay buffer in the channel between the second and third shards of the
-south row, just north of the hub. The four maps are in runs/pictures as
-ir_shard_vdd.png, ir_shard_vss.png, ir_top_vdd.png and ir_top_vss.png.
+The top's VSS drop is over its 2.0% share, so the drop check fails on run
+18, while both sums stay within 3%. The top's worst points are core_clk
+buffers at the west side of the channel between the second and third
+shards of the south row, 4.7 um from the channel's only M5 strap pair.
+The four maps are in runs/pictures as ir_shard_vdd.png, ir_shard_vss.png,
+ir_top_vdd.png and ir_top_vss.png.
 
 6.3 How the Figures Are Made
 ----------------------------
@@ -221,9 +235,8 @@ copies the four drop maps of the last ir-drop run to runs/pictures. Each
 map shows the drop on M1 with its scale, and its PNG text names the script
 that made it, its inputs and the worst point. Both scripts must also fail
 on the damaged inputs of their fault targets (power-ratio-fault and
-ir-drop-fault). Run 17's figures were taken from copies of its final
-databases, netlists, parasitics and simulated activity, and the activity
-was not simulated again.
+ir-drop-fault). Run 18's figures come from its own power-ratio and
+ir-drop runs on its final databases and netlists.
 
 7. Hand-off Views
 =================
