@@ -43,7 +43,13 @@ VSS (1.74% against 1.6%, at a clock buffer in the channel between the
 second and third columns, worse than run 17's 1.56%). Flat timing fails
 on hold at FF at the output ports of pipelines 6 and 7 (-10.4 ps against
 flat timing's own mean clock arrival, which includes the shards'
-registers).
+registers), and the own IR drop fails on the top's VSS (2.06% against
+2.0%; VDD 1.63%, met). The four-state, clock gating, scan shift, design
+share and power ratio checks pass.
+
+Run 18 is not one `make signoff` from an empty build folder: the top's
+stages, its sign-off and the own checks were run target by target on the
+build folder, with the shard's stages taken over from run 17.
 
 The repair stage on the routed top runs to its end since the DRT-1231
 cause was found (a kept wire cut on a pin at a gcell line), but on run
@@ -57,8 +63,8 @@ left for the crypto block. The shard's core is fixed with it at
 
 The next work is the repair stage's slew (it has no wire estimate for the
 nets it changes, EST-0027) so that it can run for hold and slew; the port
-skew, now worst at the reset branch registers beside shards 4 to 7 and
-pipeline 0's port registers; the clock buffers in the channel between the
+skew, now worst at the reset branch registers beside shards 4 to 7; the
+clock buffers in the channel between the
 second and third columns, which set both drop figures; and the shard
 views, whose hold arcs read about 15 ps more than flat timing across a
 shard's edge.
