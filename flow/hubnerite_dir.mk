@@ -192,8 +192,11 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # margins (35% and 30 ps) took 32 minutes of design repair and over 2,000
 # hold buffers in the first 40 minutes, with 7,689 endpoints under the
 # margin, mostly scan paths (runs/11), so hold keeps 15 ps here and the
-# wider hold margin is taken at the tree.
-TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 CAP_MARGIN=20
+# wider hold margin is taken at the tree. In run 18 the endpoints repaired
+# to the 15 ps margin here read down to -3.4 ps on the extracted routed top
+# (port registers into their class queues), a shift of at least 18.4 ps, so
+# the margin is 22 ps.
+TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=22 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc

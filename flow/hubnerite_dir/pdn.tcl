@@ -22,8 +22,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # M5 straps 5.4 um apart, so that no cell of a 10.8 um channel stands more
 # than about 2.7 um of rail from its strap. At 10.8 um the M1 and M2 rails
 # (about 28 ohm/um together) cost a clock buffer at a channel's far side
-# 3.7 mV of its 13.1 mV (runs/17).
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.0
+# 3.7 mV of its 13.1 mV (runs/17). The offset puts the pairs at x = 5.9 +
+# 5.4 k um: two pairs in the channel between the second and third columns
+# (243.5 and 248.9 um, clear of the 1.08 um halos at 241.92 and 250.78 um),
+# one in each strip beside the shards (5.9 and 486.5 um) and one near the
+# middle of the two narrower channels (124.7 and 367.7 um). At offset 2.0
+# the pairs at 241.76 and 252.56 um fell into the halos and that channel
+# kept one pair, 4.7 um from the clock buffers at its west side, where
+# run 18 read its worst VSS drop; the east strip had none.
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 3.74
 # The M8 pitch is a thirty-second of the shard rows' 129.33 um pitch, so
 # that VDD and VSS straps run in each channel between the shard rows. On
 # the 12.5 um mesh, pdngen had to repair those channels and failed to
