@@ -22,12 +22,12 @@ placed eight times as u_shard0 to u_shard7.
 
 Each shard is one bank of an 8-way set-associative directory of 256 sets,
 held in eight single-port SRAMs. A transaction table tracks the recalls in
-flight, and every arriving message is matched against it. Messages that
+flight, and each arriving message is matched against it. Messages that
 collide with a line in flight wait in per-line queues and are decided one
 at a time. This follows the directory cache of "A High-End Server Design
 Based on the Tightly-Coupled Single-Hop Multi-Plane Architecture", section
 1.3.2. That directory cache is split into banks, each 8-way
-set-associative with a bounded number of outstanding requests, a central
+set-associative with a bounded number of outstanding requests. A central
 engine generates the invalidation messages, and conflicting requests are
 detected and serialized. The directory state carries a SEC-DED code. As in
 the RAS section of "Tukwila – a Quad-Core Intel Itanium Processor", a
@@ -151,9 +151,9 @@ shard_registers      registers 0x0 to 0x9 of the interface specification,
 -------------------
 
 A request is captured at the shard's input register at edge 4 of the
-block's latency count (section 14.2). The input register is the head of
-its class queue, so a message that finds the shard idle issues in the cycle
-that follows. The stages of a lookup are listed in the following table.
+block's latency count (section 14.2). Because the input register is the
+head of its class queue, a message that finds the shard idle issues in the
+cycle that follows. The stages of a lookup are listed in the following table.
 
 ====  ===============  ====================================================
 Edge  Stage            Action
@@ -169,7 +169,7 @@ Edge  Stage            Action
 ====  ===============  ====================================================
 
 The head of the output queue drives rsp_* directly, and rsp_valid rises at
-the same edge 7. Every output port of the shard is driven by a flop.
+the same edge 7. All output ports of the shard are driven by flops.
 
 Decide needs no encoder on its path. The install word (the message's tag,
 state OWNED and the requester as owner) is encoded while the lookup is in
@@ -182,16 +182,16 @@ is the decoder's output.
 -----------------
 
 Each directory_sram is a single-port 256 x 32 macro that takes one access
-per edge. A lookup reads all eight ways at edge e and owns edge e+2 for its
-write, whether or not its decision writes. The schedule follows from two
-rules in Issue:
+per edge. A lookup reads all eight ways at edge e and reserves edge e+2 for
+its write, whether or not its decision writes. The schedule follows from
+two rules in Issue:
 
 * A read, or a held replay that stands in for one, is issued only while
   Decide is empty, that is only if no lookup read the SRAMs two edges
   earlier.
 * A completion writes at the edge that ends its issue cycle, under the
-  same condition. At most one candidate is issued per cycle, so a
-  completion never shares an edge with a read.
+  same condition. Because at most one candidate is issued per cycle, a
+  completion does not share an edge with a read.
 
 The following table shows two lookups A and B, a completion C and two
 further lookups D and E.
@@ -201,13 +201,13 @@ Edge   Access       Reason
 =====  ===========  =======================================================
 e      A read
 e+1    B read       Decide empty (A in Read)
-e+2    A write      A's own write edge
-e+3    B write      B's own write edge
+e+2    A write      A's write edge
+e+3    B write      B's write edge
 e+4    C write      Decide empty, no read at e+2
 e+5    D read       Decide empty, no read at e+3
 e+6    E read       Decide empty, no read at e+4
-e+7    D write      D's own write edge
-e+8    E write      E's own write edge
+e+7    D write      D's write edge
+e+8    E write      E's write edge
 =====  ===========  =======================================================
 
 Reads and writes therefore go in pairs (read, read, write, write). At most
@@ -239,17 +239,16 @@ Priority  Candidate                 SRAM use
                                     none for a bad opcode
 ========  ========================  =======================================
 
-Every candidate waits for the end of the initialization sweep. Every
-candidate except a class 0 link needs Decide to be empty (section 3.2).
-Class 1 heads, CLEAR_WAY, replays and class 0 heads stall while Read,
-Decide, the held replay or the retry register holds a message of the same
-set, which keeps a decision's write and table update ahead of the next
-message to its set. The held replay and the retry register stall only on a
-message of their set in Read, and the retry register also waits while a
-held replay exists. A class 1 message,
-a replay and a class 0 lookup or error need room in the 4-entry output
-queue for their response, counting the responses owed by the lookups in
-Read, Decide, the held replay and the retry register.
+All candidates wait for the end of the initialization sweep, and all
+except a class 0 link need Decide to be empty (section 3.2). Class 1
+heads, CLEAR_WAY, replays and class 0 heads stall while Read, Decide, the
+held replay or the retry register holds a message of the same set, which
+keeps a decision's write and table update ahead of the next message to its
+set. The held replay and the retry register stall only on a message of
+their set in Read, and the retry register also waits while a held replay
+exists. A class 1 message, a replay and a class 0 lookup or error need room
+in the 4-entry output queue for their response, counting the responses owed
+by the lookups in Read, Decide, the held replay and the retry register.
 
 A class 0 head takes one of the following paths:
 
@@ -267,7 +266,7 @@ A class 0 head takes one of the following paths:
   TRANSACTION_ENTRIES. It is also held while the table's entries lock all
   eight ways of its set, because it could miss and find no victim.
 
-A held class 0 head never blocks the candidates above it, but the class 0
+A held class 0 head does not block the candidates above it, but the class 0
 messages behind it in the shard's class 0 queue wait. A held victim-line
 message waits only for the acknowledgement of one recall, which the
 pipelines must send at once (interface specification, section 6).
@@ -288,7 +287,7 @@ lowest free way that no table entry locks, and a miss with no such way
 evicts. A RELEASE or WRITEBACK that hits its sender writes the way
 INVALID. A recall or eviction writes nothing and loads a table entry, which
 for a new message is the lowest free entry and for a replay is the replay's
-own entry.
+entry.
 
 The victim of an eviction is chosen among the OWNED ways that no table
 entry locks, with the locks sampled while the lookup is in Read. A shard
@@ -299,7 +298,7 @@ misses with neither an unlocked free way nor an eligible victim cannot
 reach Decide after the check at Issue. The RTL asserts this (victim_found)
 and would answer LINE_LOST to leave the set unchanged.
 
-Every response carries its line with bits [2:0] equal to fold3 of the tag,
+Each response carries its line with bits [2:0] equal to fold3 of the tag,
 and the top XORs the shard's index into them. Bits [10:3] are rebuilt from
 the set and fold8 of the tag.
 
@@ -307,8 +306,8 @@ the set and fold8 of the tag.
 ------------------
 
 After rst_n is released the shard writes the all-zero word into all eight
-ways of every set, one set per edge, which takes 256 edges. Nothing is
-issued until the sweep is done, while messages may already queue.
+ways of each set, one set per edge, which takes 256 edges. Messages may
+queue during the sweep, but nothing is issued until it is done.
 SHARD_STATUS[0] is set when it ends, and busy is held high until then.
 
 4. Transaction Table and Wait Queues
@@ -342,37 +341,37 @@ An entry is a RECALL or an EVICT while recalling is set, and DRAINING when
 it is valid with neither recalling nor replaying set. The wait queue keeps
 for each entry a waiting flag and the head and tail slot indices.
 
-An entry locks the way that holds its line: for a RECALL the hit way, for
-an EVICT the victim's way, which holds the installed line after the
-completion. The lock stays while the entry drains. A replay that releases
-the line (a RELEASE or WRITEBACK that hits its sender) drops the lock, and
-a replay that installs the line again locks the new way. A CLEAR_WAY that
-writes a way INVALID drops the lock of every entry of that set and way
-that is not recalling, because the line was lost with the way. A RECALL
-or EVICT keeps its lock through the clear, since its completion writes
-the way. A locked way is never chosen as a victim and never takes an
-install, so each line matches at most one entry, which the RTL asserts
-(one_match, one_completion). A staged replay's own lock is therefore on a
-way that holds its line or has FAILED, and Issue leaves it out of the
-replay's check (section 4.2).
+An entry locks the way that holds its line. For a RECALL this is the hit
+way, and for an EVICT the victim's way, which holds the installed line
+after the completion. The lock stays while the entry drains. A replay that
+releases the line (a RELEASE or WRITEBACK that hits its sender) drops the
+lock, and a replay that installs the line again locks the new way. A
+CLEAR_WAY that writes a way INVALID drops the lock of every entry of that
+set and way that is not recalling, because the line was lost with the way.
+A RECALL or EVICT keeps its lock through the clear, since its completion
+writes the way. Because a locked way is not chosen as a victim and takes no
+install, each line matches at most one entry, which the RTL asserts
+(one_match, one_completion). The lock of a staged replay's entry is
+therefore on a way that holds its line or has FAILED, and Issue leaves it
+out of the replay's check (section 4.2).
 
 4.2 Matching
 ------------
 
 The queue heads are compared in the cycle in which they reach Issue, as the
-following table shows. Every compare is an equality of tag and set, with
+following table shows. Each compare is an equality of tag and set, with
 no arithmetic in the path, and gives a one-hot vector over the entries.
 
 =================  ========================================================
 Head               Compared with
 =================  ========================================================
-class 0            the line of every valid entry (link), the victim line
-                   of every EVICT in recall (hold), and the locks of every
-                   entry of its set
+class 0            the line of each valid entry (link), the victim line
+                   of each EVICT in recall (hold), and the locks of all
+                   entries of its set
 class 1            the recalled line (victim line for an EVICT) of every
                    entry in recall whose responder is the sender
-staged replay      the locks of every other entry of its set
-Read stage         the locks of every entry of its set, for the victim
+staged replay      the locks of the other entries of its set
+Read stage         the locks of all entries of its set, for the victim
                    choice
 =================  ========================================================
 
@@ -381,12 +380,12 @@ Read stage         the locks of every entry of its set, for the victim
 
 A class 1 message from pipeline Q completes the entry that recalls its line
 from Q. It is issued only when it can write at the next edge (section 3.3),
-so no completion is ever parked. That edge writes the entry's word into its
+and no completion is parked. That edge writes the entry's word into its
 way, and the GRANT, with the stored request id and line, is pushed to the
 requester's response. The entry stops recalling, and an EVICT stops
 matching its victim line. If the entry's wait queue is empty the entry is
 freed at that edge. Otherwise it becomes DRAINING and keeps matching its
-line, so new class 0 messages for the line join the tail.
+line, and new class 0 messages for the line join the tail.
 
 A class 1 message that matches no entry in recall from its sender is
 answered with ERROR UNEXPECTED_ACK, and one with an opcode that is not an
@@ -405,7 +404,7 @@ recall_engine picks, round robin, a DRAINING entry with a waiting message
 and stages the head of its queue with the entry's line. Issue takes the
 staged replay as candidate 5, which frees the slot and marks the entry
 replaying. The replay is decided as a lookup. A replay that needs a recall
-or an eviction takes over its own entry as RECALL or EVICT and keeps the
+or an eviction takes over its entry as RECALL or EVICT and keeps the
 rest of the queue. Any other replay returns the entry to DRAINING, or frees
 it at the replay's write edge when no message waits. A staged replay that
 is held because other entries lock all eight ways of its set gives its
@@ -416,7 +415,7 @@ place to the next DRAINING entry with a waiting message.
 
 shard_input hands out four credits per class after rst_n is released, by
 one pulse per class per cycle on req_credit, and then returns one pulse for
-every message that leaves a queue. shard_output sends a response only while
+each message that leaves a queue. shard_output sends a response only while
 it holds a response credit. Its counter resets to 2, the depth of the
 shard's response buffer at the top, and each rsp_credit pulse returns one.
 
@@ -436,19 +435,20 @@ acknowledgement arrives.
 The SRAM words carry the extended Hamming (32,26) code of the interface
 specification, section 5.5. The decoder computes each way's syndrome from
 the raw word in Decide. A nonzero syndrome in any way cancels the decision,
-and the cancelled lookup's own write edge then repairs the set. Each way
+and the write edge of the cancelled lookup then repairs the set. Each way
 with a single-bit error is written back corrected, and each way with a
 double-bit error is rewritten with the FAILED word.
 
 The message moves to the held-replay register with the repaired words of
 all eight ways. It goes first at Issue, reads nothing, and is decided from
-the held words in the next lookup slot, so a stuck bit cannot make it loop.
+the held words in the next lookup slot. A stuck bit therefore cannot make
+it loop.
 If the held-replay register is already in use, the message moves to the
 retry register instead. Its repair is written all the same, and it reads
 its set again as a lookup once the held replay has issued.
 
-While the held-replay or retry register holds a message, every message to
-its set stalls at Issue, completions included, and the set stall of section
+While the held-replay or retry register holds a message, all messages to
+its set stall at Issue, completions included, and the set stall of section
 3.3 then covers the replay in Read and Decide. A decision made from the
 held words would otherwise overwrite a newer owner written by a
 completion.
@@ -459,8 +459,8 @@ held replay are not checked again.
 ==================  =======================================================
 Register            Event
 ==================  =======================================================
-LOOKUP_COUNT        a class 0 lookup decided, so a cancelled message
-                    counts at its replay
+LOOKUP_COUNT        a class 0 lookup decided (a cancelled message counts
+                    at its replay)
 CORRECTED_COUNT     each way with a single-bit error on a checked read
 DOUBLE_COUNT        each way with a double-bit error on a checked read
 HARD_COUNT          a single-bit error at the set and way of the last
@@ -485,8 +485,8 @@ computes the shard index and shard_input computes the set. Only the tag is
 stored. The word format is that of the interface specification, section
 5.1, with the check bits in word bits [31:26].
 
-The tag compare runs on the raw words, so correction stays off the
-critical path. A compare made on a word with an error is always discarded,
+The tag compare runs on the raw words to keep correction off the critical
+path. A compare made on a word with an error is always discarded,
 because a nonzero syndrome cancels the decision.
 
 7. Register Access
@@ -495,15 +495,15 @@ because a nonzero syndrome cancels the decision.
 An access from the register port is passed by register_sync to
 control_registers, which answers the top registers itself and sends shard
 accesses over a registered bus. Addresses 0x1000 to 0x17FF with an offset
-of 0x0 to 0x9 go to shard (address >> 8) & 7, and every other address is a
-top register. The bus carries one csr_req per shard, and csr_write,
+of 0x0 to 0x9 go to shard (address >> 8) & 7, and all other addresses are
+top registers. The bus carries one csr_req per shard, and csr_write,
 csr_addr[3:0] and csr_wdata common to all shards, all from flops, with
 csr_req high for one cycle.
 
 A shard answers with a one-cycle csr_ack, and csr_rdata with it, two edges
 after csr_req. A CLEAR_WAY write is acknowledged in the cycle after the
 clear issues into the pipeline. control_registers ORs the read data of the
-answering shards and completes the access when every addressed shard has
+answering shards and completes the access when all addressed shards have
 answered. A STATUS read addresses SHARD_STATUS in all eight shards at once
 and collects bit 0 of each. The shard's clock gate is enabled while an
 access for it is on the bus or awaited (section 8.2).
@@ -538,10 +538,10 @@ clock_control holds two clock gates per shard and one per pipeline port.
 A shard's pin gate drives its core_clk pin, and its slice gate drives the
 hub's registers of that shard (the request crossbar's output register and
 credit counters, and the response buffer). The pin gate is clocked ahead
-of the top's registers by the shard's own insertion delay, so its enable
+of the top's registers by the shard's insertion delay. Its enable therefore
 takes no shard output, which would have to cross the hub and come back
-within that earlier edge. The enables are listed in the following table.
-Every term comes from a flop.
+within that earlier edge. The enables are listed in the following table,
+and each term comes from a flop.
 
 =================  ========================================================
 Gate               Enabled while
@@ -565,28 +565,28 @@ port p             port p's reset branch is low. The input port register
 =================  ========================================================
 
 The release window and CONTROL[0] reach each shard's gates through one
-register of that shard (hold_open), which is placed beside the gates,
-because a single CONTROL[0] flop could not reach the far shards' early
-gates within the cycle. The slice gate takes no term for a response
-arriving from the shard. The shard's busy is high in every cycle in which
-its rsp_valid is, so the pin gate's enable already opens the slice for the
-edge that takes the response, and an assertion at the top (rsp_covered)
-checks it in every bench run.
+register of that shard (hold_open), which is placed beside the gates. A
+single CONTROL[0] flop could not reach the early gates of the far shards
+within the cycle. The slice gate takes no term for a response arriving
+from the shard. The shard's busy is high in each cycle in which its
+rsp_valid is high, and the pin gate's enable therefore already opens the
+slice for the edge that takes the response. An assertion at the top
+(rsp_covered) checks this in every testbench run.
 
 Because busy resets to 1 and stays high through the initialization sweep,
 the shard's gate stays open from the reset through the release. busy also
-stays high while a response credit is owed to the shard, so a returned
-credit always finds the shard's clock running.
+stays high while a response credit is owed to the shard, which keeps the
+shard's clock running when the credit returns.
 
 The logic on each clock is listed in the following table.
 
 ==================  =======================================================
 Clock               Logic
 ==================  =======================================================
-core_clk            reset_control, clock_control's release counters
-                    and hold_open registers,
-                    register_sync's core side, control_registers, the
-                    input port registers and the credit input registers
+core_clk            reset_control, clock_control's release counters and
+                    hold_open registers, register_sync's core side,
+                    control_registers, the input port registers and the
+                    credit input registers
 port clock p        pipe_ingress class queues and credit return,
                     pipe_egress credit counter and output port registers,
                     the response arbiter of pipeline p
@@ -596,19 +596,19 @@ slice clock s       the request crossbar slice of shard s, and the
 ==================  =======================================================
 
 The input port register and the credit input register run on the ungated
-core_clk, so a message or credit arriving at an idle port is captured, and
-its valid bit opens the port's gate for the next edge.
+core_clk. A message or credit arriving at an idle port is therefore
+captured, and its valid bit opens the port's gate for the next edge.
 
 8.3 Second level
 ----------------
 
 Below the first level, registers that hold data between transfers have
-their own gates instead of load enables. The shard has one clock_gate per
+clock gates instead of load enables. The shard has one clock_gate per
 unit (shard_input, transaction_table, wait_queue, lookup_pipeline,
 recall_engine, shard_output and shard_registers) and one per SRAM way. A
 unit's enable is high whenever that unit's state can change, and a way's
-enable is its chip enable for the edge, so an SRAM is clocked only when it
-is read or written. Every gate is open while its reset is asserted. The
+enable is its chip enable for the edge. An SRAM is therefore clocked only
+when it is read or written. Each gate is open while its reset is asserted. The
 gates are counted in the following table.
 
 ==========================================  =====  =====  =================
@@ -632,22 +632,22 @@ Each shard in total                                15
 
 The test_mode port drives the test enable of every clock gate at both
 levels, and each shard's test_mode pin is wired to it. While test_mode is
-1, every gate is open. test_mode has no other use, and the func-mode
+1, all gates are open. test_mode has no other use, and the func-mode
 constraints of both levels hold it at 0.
 
 CONTROL[0] joins the enables of the 24 first-level gates and nothing else.
-It keeps every shard and port clock running, while the second-level gates
-keep following their own enables. It does not drive test_mode.
+It keeps all shard and port clocks running, while the second-level gates
+still follow their enables. It does not drive test_mode.
 
 8.5 Insertion delay
 -------------------
 
 A clock gate adds its delay to every branch below it. The gates are placed
 near the root of each tree, so that the tree is balanced with the gate
-delay inside every branch. At the top, the shard's clock passes through its
-first-level gate and then through the shard's own tree and second-level
-gate. The shard's insertion delay from its core_clk pin to its flops is 274 ps
-at SS and 163 ps at FF (run 06), and the routed shard's Liberty carries it.
+delay inside each branch. At the top, the shard's clock passes through its
+first-level gate and then through the shard's tree and second-level gate.
+The shard's insertion delay from its core_clk pin to its flops is 274 ps at
+SS and 163 ps at FF (run 06), and the routed shard's Liberty carries it.
 The top's tree builder reads it from there and reaches each shard's
 core_clk pin that much earlier than the top's registers, so that the hub
 registers that exchange data with a shard are clocked at the same time as
@@ -659,11 +659,11 @@ shard's clock pin for that reason.
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 sync_cell reset synchronizers, one in each clock domain. Only the
-synchronizers have an asynchronous clear. Every other flop resets
+synchronizers have an asynchronous clear. All other flops reset
 synchronously, because the ASAP7 scan flops have no reset.
 
 The core reset tree in reset_control is listed in the following table.
-Every stage is on the ungated core_clk, and the branches have equal depth,
+All stages are on the ungated core_clk, and the branches have equal depth,
 so the top's logic and all shards leave reset on the same edge.
 
 ===================  =====  ===============================================
@@ -678,19 +678,19 @@ shard branches       8      each shard's request crossbar slice, response
                             buffer, gate enable and release counter
 shard pin branches   8      rst_n of each shard, one register placed
                             beside each shard
-shard reset          1      in each shard, on its own clock, every
-                            synchronous reset of the shard
+shard reset          1      in each shard, on the shard's clock, all
+                            synchronous resets of the shard
 ===================  =====  ===============================================
 
 The shard pin branch takes the synchronizer's output directly, because the
 shard registers its rst_n once more inside. The wire from the top then ends
-on one flop, and the shard's own reset tree starts at a register. Synthesis
+on one flop, and the shard's reset tree starts at a register. Synthesis
 keeps the eight pin branches apart. A branch falls two edges after the
-synchronizer is cleared, and every gate opens on it. The release reaches the branches at the fourth core_clk edge
-after core_rst_n rises, or the fifth when the rise falls close to an
-edge. core_rst_n is held low for at least 16 core_clk
-cycles, which covers the tree and the first synchronous edges of every
-flop. The reg_clk synchronizer resets register_port.
+synchronizer is cleared, and all gates open on it. The release reaches the
+branches at the fourth core_clk edge after core_rst_n rises, or the fifth
+when the rise falls close to an edge. core_rst_n is held low for at least
+16 core_clk cycles, which covers the tree and the first synchronous edges
+of all flops. The reg_clk synchronizer resets register_port.
 
 The reset of each domain alone behaves as the interface specification,
 section 9, states. The effect of each reset is summarized in the following
@@ -700,7 +700,7 @@ table.
 Reset            Logic reset                          Left running
 ===============  ===================================  =====================
 core_rst_n       ports, hub, shards, core registers,  reg_clk logic, an
-                 every entry, queue and credit        access in flight
+                 all entries, queues and credits      access in flight
                                                       completes after the
                                                       release
 reg_rst_n        register_port                        core logic, pipeline
@@ -708,38 +708,39 @@ reg_rst_n        register_port                        core logic, pipeline
 ===============  ===================================  =====================
 
 An access abandoned by a register port reset is finished by register_sync's
-core side without an acknowledge, so a new request is not answered with the
-old access's data. While a domain is in reset, no port of that domain
-accepts a transfer. The input port registers and credit counters are
-reset, so pipe_req_valid is ignored and no credit or response is sent. Both
-ends of every credit loop inside the block are reset by the same core reset
-branch, so no credit pulse reaches logic that is in reset.
+core side without an acknowledge. A new request is therefore not answered
+with the old access's data. While a domain is in reset, no port of that
+domain accepts a transfer. The input port registers and credit counters
+are reset, so pipe_req_valid is ignored and no credit or response is sent.
+Because both ends of each credit loop inside the block are reset by the
+same core reset branch, no credit pulse reaches logic that is in reset.
 
 10. Scan
 ========
 
 The design uses full scan with multiplexed scan flops. After synthesis the
-flow replaces every flop with its scan twin, with SE on scan_en and SI
-looped to the flop's own output until the chains are stitched. The reset
+flow replaces each flop with its scan equivalent, with SE on scan_en and SI
+looped to the flop's output until the chains are stitched. The reset
 synchronizers and the first stages of the data synchronizers stay plain. In
 the RTL scan_out is tied to 0, and chain stitching has not been built yet.
 Chains will stay within one clock domain and be stitched by placement. In
 shift mode scan_en and test_mode are 1, both clocks run at 100 MHz,
-core_rst_n and reg_rst_n are held high, and every clock gate is open.
+core_rst_n and reg_rst_n are held high, and all clock gates are open.
 
 The planned chains are listed in the following table.
 
 =========================  =====  ========  ===============================
 Bits of scan_in, scan_out  Count  Clock     Content
 =========================  =====  ========  ===============================
-[4s+3:4s]                  4 x 8  core_clk  shard s (s = 0 to 7) on its own
-                                            scan_in[3:0] and scan_out[3:0]
+[4s+3:4s]                  4 x 8  core_clk  shard s (s = 0 to 7) on the
+                                            shard's scan_in[3:0] and
+                                            scan_out[3:0]
 [35:32]                    4      core_clk  top core logic
 [36]                       1      reg_clk   register_port and the reg_clk
                                             side of register_sync
 =========================  =====  ========  ===============================
 
-A shard holds 3,485 flops, so each of its chains is about 870 flops long
+With 3,485 flops in a shard, each of its chains is about 870 flops long
 and one load takes about 8.7 us at 100 MHz. The top holds about 8,000
 flops, of which about 90 are on reg_clk, so its four core_clk chains are
 about 2,000 flops long and one load takes about 20 us (estimate).
@@ -761,7 +762,7 @@ With the placed shard's outline of 111.24 x 118.53 um and channels of
 3 x 118.53 + 2 x 10.8 = 377 um tall. The hub strip along the south edge
 holds a port tier of 10.8 um under the pins and a centre tier of 89.64 um.
 The centre tier is sized for 22% utilization, because the crossbars' buses
-meet there: sized for its cells alone (45%, 43.74 um), the tier left 21,207
+meet there. Sized for its cells alone (45%, 43.74 um), the tier left 21,207
 gcells of overflow in the top's global route (run 07). The die is
 492.48 x 487.62 um, a bounding box of 240,143 um2 and an L of 180,107 um2,
 with the crypto engine's quarter from (246.24, 243.81) to
@@ -787,17 +788,17 @@ hub strip, west end          register_port, register_sync and
                              control_registers, beside their pins
 ===========================  ==============================================
 
-Every shard is placed unrotated with its pins facing south. Channels
+All shards are placed unrotated with their pins facing south. Channels
 between shards are at most 12 um wide.
 
-Only the port registers stand under the pins (the input register,
+Only the port registers are placed under the pins (the input register,
 pipe_req_credit, pipe_rsp_valid, pipe_rsp_data and the captured response
-credit). The class queues and the credit counters stand at the hub centre,
-because the crossbars' arbiters decide on them in the cycle in which they
-change. Placed under the pins, they made the credit and queue-pop loops
-cross the hub twice in one cycle, and the first placement missed timing by
-85 ps on them. At the centre each loop stays inside the hub, and every
-path between the hub and the pins crosses it once.
+credit). The class queues and the credit counters are placed at the hub
+centre, because the crossbars' arbiters decide on them in the cycle in
+which they change. Placed under the pins, they made the credit and
+queue-pop loops cross the hub twice in one cycle, and the first placement
+missed timing by 85 ps on them. At the centre each loop stays inside the
+hub, and every path between the hub and the pins crosses it once.
 
 11.2 Shard
 ----------
@@ -806,8 +807,8 @@ The shard's floorplan is written by the shard's floorplan script. The core
 width follows from the SRAM pairs, and the core height is fixed at its RTL
 freeze value of 114.21 um, because the top's fixed outline is built around
 three shards in a column. The script stops when a netlist would fill the
-core beyond 58%. The figures of the placed shard are listed in the
-following table. They come from the flow's placement run.
+core beyond 58%. The figures of the placed shard, from the flow's
+placement run, are listed in the following table.
 
 ================================  =========================================
 Item                              Value
@@ -822,23 +823,23 @@ SRAM halo                         2 um, no rows
 Worst setup slack                 +17.3 ps at SS, ideal clocks
 ================================  =========================================
 
-The SRAM's pins are on its west edge, so the mirrored west SRAM of each
-pair faces its partner across the channel, and the pairs stand back to
-back. The rest of the core below the SRAMs holds the standard cells, which
-the timing-driven placer arranges.
+Because the SRAM's pins are on its west edge, the mirrored west SRAM of
+each pair faces its partner across the channel, and the pairs are placed
+back to back. The rest of the core below the SRAMs holds the standard
+cells, which the timing-driven placer arranges.
 
 11.3 Pins
 ---------
 
 All shard signal pins are on the south edge on M5. From west to east they
 are the ``csr_`` and ``req_`` groups, rst_n, core_clk and busy at the
-centre, then the ``rsp_`` group and the scan ports with test_mode. The top's pipeline pins
-are placed on the south edge on M5 in pipeline order. The clock, reset and
-scan pins and the register port are placed on the west edge on M4, level
-with the hub strip (y 2.16 to 100.71 um), the test pins low and the
-register port above them. Placed on the north half of the west edge, the
-register port drew control_registers into the west end of the channel
-between the first two shard rows, and the top's first global route
+centre, then the ``rsp_`` group and the scan ports with test_mode. The
+top's pipeline pins are placed on the south edge on M5 in pipeline order.
+The clock, reset and scan pins and the register port are placed on the west
+edge on M4, level with the hub strip (y 2.16 to 100.71 um), the test pins
+low and the register port above them. Placed on the north half of the west
+edge, the register port drew control_registers into the west end of the
+channel between the first two shard rows, and the top's first global route
 overflowed there (run 17).
 
 12. Power Grid
@@ -851,25 +852,27 @@ them. The M5 pitch is half the platform's, because the rails between the
 straps set the drop.
 
 The top's grid is a mesh on M8 and M9, fed from bumps on a 50 um grid over
-the L, with VDD and VSS alternating. A bump stands wherever its 16 um pad
-lies inside the L, so the grid starts 25 um from the south and west edges
-and its last row and column lie 12.6 and 17.5 um from the north and east
-edges. The M8 straps are 1.6 um wide with VDD and VSS 0.42 um apart. Their
-pitch of 4.0415 um is a thirty-second of the shard rows' 129.33 um pitch,
-so that straps of each net run in every channel between the shard rows.
-M8 carries the mesh's east-west current, and at twice the pitch the M5
-straps in the channel between the second and third columns stood 9.3 mV
-down (run 17). The M9
-straps are 0.95 um wide at a 3.95 um pitch. The mesh reaches each shard's
-M6 pins through stacked vias at every crossing with an M9 strap of the same
-net, which use M7 landing pads over the shards. The M9 pitch is set by the
-drop at the shards, because sign-off draws a shard's whole current at the
-middle of its M6 pins: at the earlier 7.9 um pitch the drop there was
-14.7 mV against the top's 11.2 mV share. In the hub strip and along the
-west edge the top's own cells use M1 and M2 rails like the shard's and M5
-straps 5.4 um apart, which stacked vias tie up to M8, so that M6 and M7
-stay free for signals. At 10.8 um the rails between the straps cost a
-clock buffer at the far side of a channel 3.7 mV (run 17).
+the L, with VDD and VSS alternating. A bump is placed wherever its 16 um
+pad lies inside the L. The grid therefore starts 25 um from the south and
+west edges, and its last row and column lie 12.6 and 17.5 um from the north
+and east edges. The M8 straps are 1.6 um wide with VDD and VSS 0.42 um
+apart. Their pitch of 4.0415 um is a thirty-second of the shard rows'
+129.33 um pitch, so that straps of each net run in every channel between
+the shard rows. M8 carries the east-west current of the mesh. At twice the
+pitch, the M5 straps in the channel between the second and third columns
+showed a drop of 9.3 mV (run 17). The M9 straps are 0.95 um wide at a 3.95
+um pitch. The mesh reaches each shard's M6 pins through stacked vias at
+every crossing with an M9 strap of the same net, which use M7 landing pads
+over the shards. The M9 pitch is set by the drop at the shards, because
+sign-off draws a shard's whole current at the middle of its M6 pins. At the
+earlier 7.9 um pitch the drop there was 14.7 mV against the top's 11.2 mV
+share.
+
+In the hub strip and along the west edge the top's cells use M1 and M2
+rails, as in the shard, and M5 straps 5.4 um apart. Stacked vias tie these
+straps up to M8, so that M6 and M7 stay free for signals. With the straps
+10.8 um apart, the rails between them cost 3.7 mV at a clock buffer on the
+far side of a channel (run 17).
 
 13. Layers
 ==========
@@ -971,9 +974,9 @@ Any that are added later join the shard's gate enable with their valid
 bits.
 
 rst_n takes the same budget as the data and reaches nearly every flop of
-the shard. It sets the placed shard's worst slack (+17.3 ps), so one more
-register stage at the shard's edge is an option when the clock tree is
-built.
+the shard. It sets the placed shard's worst slack (+17.3 ps). One more
+register stage at the shard's edge is therefore an option when the clock
+tree is built.
 
 14.6 Static IR drop
 -------------------
@@ -1065,7 +1068,7 @@ count stays within the locked limit of 30,000 counted cells.
 14.10 Summary
 -------------
 
-The budgets that the sign-off limits and the project's own scripts hold
+The budgets that the sign-off limits and the project's scripts hold
 are listed in the following table, with the figures reached so far.
 
 ================================  ====================  ===================
@@ -1147,8 +1150,9 @@ test=locks           on shards 0 and 5: responses that echo tags
                      RELEASE when new messages take the freed
                      way, an eviction in each of the 16 table
                      entries, and the victim from every pointer
-                     position with 0 to 7 ways locked; the
-                     eviction in each entry on every shard
+                     position with 0 to 7 ways locked. The
+                     eviction in each entry also runs on
+                     every shard
 test=cleared_ways    on shard 0, a way that fails and is
                      cleared under a recall in flight, after
                      which a new line installs elsewhere and
@@ -1160,38 +1164,40 @@ test=cleared_ways    on shard 0, a way that fails and is
                      way
 ===================  ===========================================  =========
 
-Every run also checks pipe_rsp_data in every cycle. test=ecc also sends
-two corrected hits back to back, so that the second passes through the
-retry register, on every shard: with both lines owned elsewhere, so that
-the retried message must recall its owner, and with a stray
-acknowledgement to the retried set 2 to 5 cycles behind, which must be
-answered after the retried hit (section 5). The sign-off command's mutants
-check catches 27 of 30 mutants in its full draw and 19 of 20 in control
-logic, and the runs cover 99.6% of the RTL's lines and 99.3% of its
-branches (run record 11). The
-shard's own configuration draws its mutants from the shard's modules alone
-and catches 26 of 30 and 17 of 20 (run record 06). Its survivors keep busy
-high, which only holds the shard's clock gate open, or leave a field
-unreset that is written before it is ever read, or make a victim search
-fail that Issue never lets happen.
+Each run also checks pipe_rsp_data in every cycle. On every shard,
+test=ecc also sends two corrected hits back to back, so that the second
+passes through the retry register. It does so once with both lines owned
+elsewhere, so that the retried message must recall its owner, and once
+with a stray acknowledgement to the retried set 2 to 5 cycles behind,
+which must be answered after the retried hit (section 5).
+
+The sign-off command's mutants check catches 27 of 30 mutants in its full
+draw and 19 of 20 in control logic, and the runs cover 99.6% of the RTL's
+lines and 99.3% of its branches (run record 11). The shard's configuration
+draws its mutants from the shard's modules alone and catches 26 of 30 and
+17 of 20 (run record 06). Its surviving mutants keep busy high, which only
+holds the shard's clock gate open, or leave a field unreset that is
+written before it is read, or make a victim search fail that Issue does
+not allow.
 
 The one-access-per-edge rule of the SRAMs is asserted in lookup_pipeline
-(section 3.2), and the assertions are active in every run. The testbench's
-own SRAM model has no such check. The four-state reset simulation
+(section 3.2), and the assertions are active in every run. The SRAM model
+of the testbench has no such check. The four-state reset simulation
 (tests/four_state) and the floorplan check (scripts/check_floorplan.py)
 pass. The scan shift simulation (scripts/scan_shift.py) passes through
 every chain of the shard's final netlist, and through all 37 chains of
 the placed top's netlist with the shard's final netlist in each shard
 (run record 06).
 
-The first-level clock gates have a testbench of their own
-(tests/clock_gating, make clock-gating), because the sign-off bench must
-not reach inside the design and already holds the twelve runs that the
+The first-level clock gates have a separate testbench
+(tests/clock_gating, make clock-gating), because the sign-off testbench
+must not reach inside the design and already holds the twelve runs that the
 sign-off command allows. It counts the rising edges at each shard's
 core_clk pin and on the top's slice and port clocks (shard_clock,
 port_clock), and checks them under the conditions in the following table.
-Idle is meant as in section 14.10. Every enable term is a register, so a
-gate is taken as closed 8 cycles after the last transfer at the ports.
+Idle is as defined in section 14.10. Because each enable term is a
+register, a gate is taken as closed 8 cycles after the last transfer at
+the ports.
 
 =====================  ===================  ===============================
 Condition              Clocks               Expected
@@ -1222,7 +1228,7 @@ plants the faults of tests/cases/clock_gating_faults.tsv in copies of the
 RTL and needs each one to fail. They are the five mutants of the sign-off
 draws that only change a clock gate (top 20, 24 and 99, shard 4 and 110)
 and a renamed u_shard3, which stops the build at its probe. The sign-off
-command's mutants check does not run this testbench, so those five stay
+command's mutants check does not run this testbench, and those five stay
 survivors in its draws. The pin clocks are probed at the shards' core_clk
 pins, whose names a netlist keeps. The slice and port clocks are nets of
 the top's RTL, which a flattened netlist need not keep, so the check runs
