@@ -64,7 +64,7 @@ cycle in which csr_ack is high.
 
 The ports of the partition hubnerite_shard are listed in the following
 table. The top instantiates it eight times (u_shard0 to u_shard7) and
-drives each copy's core_clk from its own clock gate.
+drives each copy's core_clk from a separate clock gate.
 
 =================  =====  =======  ==========================================
 Port               Dir    Width    Description
@@ -93,17 +93,17 @@ scan_in            in     4        scan chain inputs
 scan_out           out    4        scan chain outputs
 =================  =====  =======  ==========================================
 
-Every output is driven from a register. The shard
-does not know its own index, so it sends every response with line bits
-[2:0] equal to the 3-bit fold of the tag (section 4.2), and the top XORs
-the shard's index into those bits.
+Every output is driven from a register. Because the shard does not know
+its index, it sends each response with line bits [2:0] equal to the 3-bit
+fold of the tag (section 4.2), and the top XORs the shard's index into
+those bits.
 
 The shard hands out its input credits (four per class) by pulses on
 req_credit after rst_n is deasserted. The top's counters for them reset to
 zero. The shard's counter of response credits resets to the depth of the
 top's response buffer for that shard (two), and each rsp_credit pulse
-returns one. Both ends of every credit loop are reset by the same core
-reset, and a credit pulse is never sent to logic that is in reset.
+returns one. Both ends of each credit loop are reset by the same core
+reset, and no credit pulse is sent to logic that is in reset.
 
 3. Channels and credits
 =======================
@@ -112,7 +112,7 @@ reset, and a credit pulse is never sent to logic that is in reset.
 -------------------
 
 A pipeline sends a message by driving pipe_req_valid high for one cycle,
-with pipe_req_class and pipe_req_data. Each class has its own credits. A
+with pipe_req_class and pipe_req_data. Each class has separate credits. A
 pipeline may send a message of a class only while it holds a credit of
 that class, and sending uses one credit. The block returns one credit by a
 one-cycle pulse on the class's bit of pipe_req_credit when it frees the
@@ -141,16 +141,16 @@ table.
 ===========================  ===========  ===================================
 Credit                       Count        Initial holder after reset
 ===========================  ===========  ===================================
-request, class 0             4            block; handed out after reset
-request, class 1             4            block; handed out after reset
-response                     1 to 15      pipeline; handed out after reset
+request, class 0             4            block, handed out after reset
+request, class 1             4            block, handed out after reset
+response                     1 to 15      pipeline, handed out after reset
 ===========================  ===========  ===================================
 
 After core_rst_n is released, the block pulses each class bit of each
 pipe_req_credit four times, within 64 cycles of the release, besides the
-pulses that return credits. A pipeline holds no credits until then. A pipeline hands out its response credits
-only after it has received its first request credit after the reset, which
-shows that the port is up.
+pulses that return credits. A pipeline holds no credits until then. A
+pipeline hands out its response credits only after it has received its
+first request credit after the reset, which shows that the port is up.
 
 4. Messages
 ===========
@@ -165,11 +165,12 @@ following table. Bits not listed are sent as 0 and ignored on receipt.
 Bits        Field     Use
 ==========  ========  =======================================================
 [63:60]     opcode    section 4.3
-[59:52]     id        request: chosen by the pipeline; response: echoed
-[51:49]     owner     RECALL: the new owner
-[48]        evict     RECALL: 1 when the line is evicted on a set conflict
-[47]        stale     RELEASE_ACK: 1 when the sender no longer owned the line
-[46:44]     code      ERROR: reason (section 4.4)
+[59:52]     id        chosen by the pipeline (request), echoed (response)
+[51:49]     owner     the new owner (RECALL)
+[48]        evict     1 when the line is evicted on a set conflict (RECALL)
+[47]        stale     1 when the sender no longer owned the line
+                      (RELEASE_ACK)
+[46:44]     code      reason (ERROR, section 4.4)
 [31:0]      line      connection-line index
 ==========  ========  =======================================================
 
@@ -178,17 +179,17 @@ Bits        Field     Use
 
 The line index L is split into a tag and two folded fields, so that
 consecutive lines go to consecutive shards and the set index spreads
-aligned blocks of lines.
+aligned blocks of lines. The fields are defined in the following table.
 
-===========  ===========================================================
+===========  ===================================================================
 Field        Definition
-===========  ===========================================================
+===========  ===================================================================
 tag          T = L[31:11], 21 bits
 fold3        T[2:0] ^ T[5:3] ^ T[8:6] ^ T[11:9] ^ T[14:12] ^ T[17:15] ^ T[20:18]
 fold8        T[7:0] ^ T[15:8] ^ {3'b000, T[20:16]}
 shard        L[2:0] ^ fold3
 set          L[10:3] ^ fold8
-===========  ===========================================================
+===========  ===================================================================
 
 Tag, set and shard together give back the line, so only the tag is stored.
 
@@ -207,7 +208,7 @@ Opcode    Name          Class  Meaning
 0x9       ACK_DIRTY     1      recall answered, data written to memory first
 0xA       ACK_ABSENT    1      recall answered, the line was not held
 0x1       GRANT         rsp    ownership granted to the receiver
-0x2       RECALL        rsp    give up the line; owner names the new owner
+0x2       RECALL        rsp    give up the line (owner names the new owner)
 0x3       RELEASE_ACK   rsp    RELEASE or WRITEBACK done
 0xF       ERROR         rsp    the request failed (section 4.4)
 ========  ============  =====  ==============================================
@@ -215,9 +216,8 @@ Opcode    Name          Class  Meaning
 GRANT, RELEASE_ACK and ERROR echo the request's id and line. An ERROR
 that answers a class 1 message echoes that message's id. An unknown opcode
 in either class, or an opcode sent in the other class, gets ERROR
-BAD_OPCODE. A GRANT that
-follows a recall echoes the id of the ACQUIRE that caused it. RECALL has id
-0.
+BAD_OPCODE. A GRANT that follows a recall echoes the id of the ACQUIRE that
+caused it. RECALL has id 0.
 
 4.4 Error codes
 ---------------
@@ -238,8 +238,9 @@ Code  Name                 Cause
 5.1 Entries
 -----------
 
-Each shard holds 256 sets of eight ways. Each way is one 32-bit word with
-the fields below. A way is free when its state is INVALID.
+Each shard holds 256 sets of eight ways. Each way is one 32-bit word, with
+the fields listed in the following table. A way is free when its state is
+INVALID.
 
 ==========  =======  ========================================================
 Bits        Field    Values
@@ -260,45 +261,46 @@ OWNED with the message's tag.
 ===============  ===================  ==========================================
 Request          Directory            Outcome
 ===============  ===================  ==========================================
-ACQUIRE by P     hit, owner P         GRANT to P; no write
-ACQUIRE by P     hit, owner Q         RECALL (owner P) to Q; GRANT to P after
-                                      Q's acknowledgement
+ACQUIRE by P     hit, owner P         GRANT to P, no write
+ACQUIRE by P     hit, owner Q         RECALL (owner P) to Q, then GRANT to P
+                                      after Q's acknowledgement
 ACQUIRE by P     miss, a free way     install in the lowest free way that no
-                 that no entry locks  entry locks; GRANT
-ACQUIRE by P     miss, no such way    evict a victim: RECALL (owner P, evict 1)
-                                      to its owner; install and GRANT to P after
-                                      the acknowledgement
-RELEASE or       hit, owner P         way set INVALID; RELEASE_ACK, stale 0
+                 that no entry locks  entry locks, then GRANT
+ACQUIRE by P     miss, no such way    evict a victim with RECALL (owner P,
+                                      evict 1) to its owner, then install and
+                                      GRANT to P after the acknowledgement
+RELEASE or       hit, owner P         way set INVALID, RELEASE_ACK with stale 0
 WRITEBACK by P
-RELEASE or       miss, or owner Q     RELEASE_ACK, stale 1; no change
+RELEASE or       miss, or owner Q     RELEASE_ACK with stale 1, no change
 WRITEBACK by P
-any class 0      miss, set holds a    ERROR LINE_LOST; no change
+any class 0      miss, set holds a    ERROR LINE_LOST, no change
                  FAILED way
 ===============  ===================  ==========================================
 
-A way is locked while a table entry (section 5.3) holds its line there:
-from a recall's decision until the entry is freed, and for an eviction
-from its decision until the entry is freed. A way whose line a released
-message has set INVALID is no longer locked. A CLEAR_WAY that rewrites a
-way as INVALID ends the lock of an entry whose acknowledgement has already
-come, because the way has lost that line (section 5.5). A recall or
-eviction still in flight keeps its lock on the cleared way, since its
-acknowledgement writes the line there, so no install may take that way
-before then. The pointer is 0 after a core reset. The victim is the first
-way in state OWNED and not locked, counting upwards from a per-shard
-pointer and round from way 7 to way 0. The pointer then moves to the way
-after the victim. A class 0 message that matches no entry, or a released
-message, is held while entries other than its own lock all eight ways of
-its set. Class 1 messages pass it. The own entry's lock covers only a way
-that holds the message's line or has FAILED, so it never stands between a
-miss and a free way or a victim.
+A way is locked while a table entry (section 5.3) holds its line there,
+from the decision of a recall or eviction until the entry is freed. A way
+whose line a released message has set INVALID is no longer locked. A
+CLEAR_WAY that rewrites a way as INVALID ends the lock of an entry whose
+acknowledgement has already come, because the way has lost that line
+(section 5.5). A recall or eviction still in flight keeps its lock on the
+cleared way, since its acknowledgement writes the line there, and no
+install may take that way before then.
+
+The victim is the first way in state OWNED and not locked, counting
+upwards from a per-shard pointer and round from way 7 to way 0. The
+pointer is 0 after a core reset and moves to the way after the victim. A
+class 0 message that matches no entry, or a released message, is held
+while entries other than its own lock all eight ways of its set. Class 1
+messages pass it. The lock of a released message's entry covers only a
+way that holds the message's line or has FAILED, and therefore does not
+stand between a miss and a free way or a victim.
 
 5.3 Recalls and wait queues
 ---------------------------
 
 A recall takes one transaction-table entry from the decision until its
 acknowledgement. The entry matches the recalled line and, for an eviction,
-also the line being installed. Every arriving message is matched against
+also the line being installed. Each arriving message is matched against
 all entries.
 
 A class 0 message that matches an entry waits. The waiting messages of
@@ -311,9 +313,9 @@ takes over the same entry. A waiting message that would be held (section
 Waiting messages pass a held class 0 message, as class 1 messages do.
 
 A class 0 message for the victim line of an eviction in flight is held at
-the head of its shard's class 0 queue until the eviction completes, so
-every later class 0 message to that shard waits behind it until the
-victim's owner acknowledges. Each wait queue therefore holds messages for
+the head of its shard's class 0 queue until the eviction completes, and
+all later class 0 messages to that shard wait behind it until the victim's
+owner acknowledges. Each wait queue therefore holds messages for
 one line.
 
 A class 1 message from pipeline Q for line L completes the entry that
@@ -337,21 +339,22 @@ is given in the following table.
 =========================================  ===================================
 Case                                       Outcome
 =========================================  ===================================
-ACQUIREs of one free line by P and Q       the first decided is granted; the
-                                           second recalls it. Which is first
-                                           is free.
-ACQUIRE by Q while L is recalled from P    Q waits; after the GRANT to the
+ACQUIREs of one free line by P and Q       the first decided is granted, and
+                                           the second recalls it. Which is
+                                           first is free.
+ACQUIRE by Q while L is recalled from P    Q waits. After the GRANT to the
 for R                                      requester R, Q's ACQUIRE recalls L
-                                           from R
-WRITEBACK by P while L is recalled from P  P answers ACK_ABSENT (section 6);
-                                           the WRITEBACK waits and then gets
-                                           RELEASE_ACK, stale 1
+                                           from R.
+WRITEBACK by P while L is recalled from P  P answers ACK_ABSENT (section 6).
+                                           The WRITEBACK waits and then gets
+                                           RELEASE_ACK with stale 1.
 WRITEBACK then ACQUIRE of L by P           decided in that order
-any class 0 message for a line being       waits; decided after the eviction
-evicted                                    completes, when the line is absent
-ACQUIRE by Q of the line being installed   waits; decided after the install,
-by an eviction for P                       so it recalls L from P
-completion and a class 0 message for L     the completion goes first; the
+any class 0 message for a line being       waits, and is decided after the
+evicted                                    eviction completes, when the line
+                                           is absent
+ACQUIRE by Q of the line being installed   waits, and is decided after the
+by an eviction for P                       install, so it recalls L from P
+completion and a class 0 message for L     the completion goes first, and the
 in the same cycle                          message is then matched again
 class 0 and class 1 at one shard           class 1 first
 messages of one class from several         round robin per shard
@@ -462,8 +465,9 @@ s + 0x9   SHARD_STATUS       RO    [0] initialized, [13:8] table entries in
 ========  =================  ====  ===========================================
 
 Counters reset to 0. LOOKUP_COUNT counts each class 0 message once, when
-it is decided from the directory, so a message whose read found an error
-counts at its replay, and ERROR BAD_OPCODE and CLEAR_WAY are not counted.
+it is decided from the directory. A message whose read found an error
+therefore counts at its replay, and ERROR BAD_OPCODE and CLEAR_WAY are not
+counted.
 A hard error also counts in CORRECTED_COUNT. ERROR_LOG holds the lowest
 way of the last read that found an error. Reading ERROR_LOG clears its
 valid bit. SCRATCH and CONTROL reset to 0, and unused register bits read
@@ -490,8 +494,8 @@ does nothing otherwise. It is ordered with the messages to its set.
 core_rst_n is asserted asynchronously and must stay low for at least 16
 core_clk cycles. While the core logic is in reset, pipe_req_valid is
 ignored, pipe_req_credit and pipe_rsp_valid are 0, and no response is
-sent. The reset loses every entry, every recall in flight and every queued
-message. After the release each shard clears its 256 sets, which takes
+sent. The reset loses all entries, recalls in flight and queued
+messages. After the release each shard clears its 256 sets, which takes
 about 260 cycles, while messages already wait in its queues. The request
 credits are handed out as section 3.3 says, and a request sent with the
 first credit is processed normally.
@@ -504,7 +508,8 @@ A core reset does not reset the reg_clk logic.
 -----------------------
 
 reg_rst_n resets only the reg_clk logic. An access in flight when it is
-asserted is abandoned without csr_ack; a write may or may not take effect.
+asserted is abandoned without csr_ack, and a write may or may not take
+effect.
 The initiator must drop csr_req while reg_rst_n is low. An access raised in
 the first reg_clk cycle after the release is accepted, and acknowledged
 once the core side has finished any abandoned access. The core logic, the
