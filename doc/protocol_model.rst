@@ -20,9 +20,9 @@ staged wait-queue replay and the transaction table, while the pipelines act
 between any two cycles. The sizes of the two models are given in the
 following table.
 
-=========================  ===================  ===================
+=========================  ===================  =======================================
 Parameter                  messages.m           pipeline.m
-=========================  ===================  ===================
+=========================  ===================  =======================================
 pipelines                  2                    2
 lines, all in one set      2                    3
 ways                       1                    2
@@ -35,10 +35,10 @@ SRAM upsets                none                 1, single or double
 other-set upsets           none                 1
 CLEAR_WAY writes           none                 1, for a FAILED way that an entry locks
 start state                set empty            set full (way w owned by pipeline w)
-=========================  ===================  ===================
+=========================  ===================  =======================================
 
-Each model carries a VARIANT constant. Value 0 is the design. Every other
-value changes one rule, and `make model` checks that the design passes and
+Each model carries a VARIANT constant. Value 0 is the design. Any other
+value changes one rule, and ``make model`` checks that the design passes and
 that each variant fails on one of the properties that the rule protects.
 One value in each model is an alternative rule that must pass as well. The
 verifier runs four threads, so the first failure found can differ between
@@ -62,16 +62,13 @@ A pipeline sends ACQUIRE for a line that it neither holds nor is acquiring,
 and WRITEBACK for a line that it holds. It may send ACQUIRE while its own
 WRITEBACK of the line is outstanding. It answers RECALL at once, with
 ACK_DIRTY when it holds the line and ACK_ABSENT otherwise. RELEASE and
-ACK_CLEAN are decided exactly as WRITEBACK and ACK_DIRTY, so they are not
-modelled separately.
+ACK_CLEAN are decided in the same way as WRITEBACK and ACK_DIRTY and are
+not modelled separately.
 
 1.3 Properties
 --------------
 
 The properties checked by both models are listed in the following table.
-In the pipeline model, a line whose way takes a double error is lost. Its
-holder keeps it, and after the clear another pipeline may be granted it,
-so the one-owner, agreement and stale-bit checks leave a lost line out.
 
 =====================================  =========================================
 Property                               Check
@@ -98,18 +95,23 @@ unexpected message                     GRANT, RELEASE_ACK, RECALL or ERROR that
                                        expect
 liveness                               from every reachable state, a state
                                        with no outstanding request is reachable
-data (pipeline model)                  Decide uses exactly the SRAM word; an
-                                       ECC repair writes over exactly the word
-                                       it read
+data (pipeline model)                  Decide uses the current SRAM word, and
+                                       an ECC repair overwrites the same word
+                                       that it read
 free entries (pipeline model)          a free entry holds no waiting message
 SRAM edges (pipeline model)            at most one access per edge
 =====================================  =========================================
 
+In the pipeline model, a line whose way takes a double error is lost. Its
+holder keeps it, and after the clear another pipeline may be granted it.
+The one-owner, agreement and stale-bit checks therefore leave a lost line
+out.
+
 2. Rules Checked by the Models
 ==============================
 
-The interface specification leaves the following points to the design.
-The models use the rules of the RTL, which are listed below.
+The interface specification leaves the following points to the design,
+and the models use the RTL's rules for them.
 
 2.1 Transaction table and wait queues
 -------------------------------------
@@ -118,7 +120,7 @@ The models use the rules of the RTL, which are listed below.
    (for an eviction, the line being installed). A class 0 message for the
    victim line of an eviction in flight is not linked. It stays at the head
    of the class 0 queue until the eviction completes, and class 1 messages
-   and wait-queue replays pass it. Every wait queue therefore holds
+   and wait-queue replays pass it. Each wait queue therefore holds
    messages of one line, and a replayed message that needs a recall takes
    over its entry for the same line.
 2. After its completion an entry keeps matching its line while messages
@@ -135,10 +137,10 @@ The models use the rules of the RTL, which are listed below.
    entries in use plus the lookups in flight that may allocate one reach
    the table size, and while locks hold every way of its set. The check
    applies whatever the opcode.
-5. A replay is held at the head of its queue while entries other than its
-   own lock every way of its set. Another entry's replay is staged in its
-   place, so the locking entries can drain. The victim choice counts every
-   lock, its own entry's included.
+5. A replay is held at the head of its queue while other entries lock all
+   ways of its set. Another entry's replay is staged in its place so that
+   the locking entries can drain. The victim choice counts all locks,
+   including that of the replay's entry.
 6. An install takes the lowest free way that no entry locks, and a miss
    with no such way evicts. The victim is the first OWNED, unlocked way
    from the victim pointer, and the pointer moves to the way after it.
@@ -154,19 +156,19 @@ The models use the rules of the RTL, which are listed below.
    message of its set is in Read, Decide, the held register or the retry
    register. The entry is freed, or turned DRAINING when its queue is not
    empty, at that edge, and the GRANT is sent.
-3. A read is issued only while Decide is empty, so each lookup writes two
-   edges after its read and never on an edge that carries a read.
+3. Because a read is issued only while Decide is empty, each lookup writes
+   two edges after its read and not on an edge that carries a read.
 4. On a nonzero syndrome the decision is cancelled and the repair (the
-   corrected word, or FAILED for a double error) is written in the
-   cancelled lookup's own write slot. The message and the repaired set word
+   corrected word, or FAILED for a double error) is written in the write
+   slot of the cancelled lookup. The message and the repaired set word
    go to the held register, and the replay enters Read without an SRAM
-   read and decides from the held word. Every message of the set,
-   completions included, stalls at Issue until the replay has left Decide.
+   read and decides from the held word. All messages of the set,
+   completions included, stall at Issue until the replay has left Decide.
 5. A lookup cancelled while the held register is full (by another set)
    still writes its repair, goes to the retry register and reads its set
    again once the held register is empty.
 6. A CLEAR_WAY is issued as a lookup of its set under the set stall and can
-   be cancelled and held like one. It writes its way INVALID in its own
+   be cancelled and held like one. It writes its way INVALID in its
    write slot only if Decide finds the way FAILED. It sends no response and
    allocates no entry.
 
@@ -188,8 +190,8 @@ F2  A class 0 message held at Issue blocks wait-queue    2.1 items    messages 4
     that only a release can unlock. Nothing moves.
 F3  A message for an eviction's victim line linked       2.1 item 1   messages 5
     into the eviction's queue is not matched once the
-    eviction completes. Its replay also finds its own
-    entry's lock on the installed way and no victim.
+    eviction completes. Its replay also finds the lock
+    of its entry on the installed way and no victim.
 ==  ===================================================  ===========  ==========
 
 The first version of the models fixed F3 by linking victim-line messages
@@ -201,7 +203,7 @@ earlier rule is kept as messages variant 7, with locks taken from the
 matched lines as before, and it still passes.
 
 Note that the RTL's hold is seen at the ports. While a victim-line message
-is held, every later class 0 message to that shard waits behind it until
+is held, all later class 0 messages to that shard wait behind it until
 the eviction's acknowledgement arrives. Only class 1 messages and
 wait-queue replays pass it.
 
@@ -213,9 +215,9 @@ Two pipeline-model rules were found not to be needed by the protocol. A run
 in which the retry register does not stall its set (pipeline variant 6)
 passes, because the retry is taken before any class 0 message or replay of
 its set can issue, and a completion that passes it is read again by the
-retry. The stall of the held ECC replay is
-likewise covered by the replay's first place at Issue. Pipeline variant 2
-removes both, and fails. Both stalls are kept in the RTL.
+retry. The stall of the held ECC replay is likewise covered by the replay's
+first place at Issue. Pipeline variant 2 removes both, and fails. Both
+stalls are kept in the RTL.
 
 4. Review Cases and R1
 ======================
@@ -361,7 +363,7 @@ rule was added. With two pipelines variant 6 fails in the same way.
 3. The acknowledgement completes entry 1, which turns DRAINING with its
    waiter. A's way stays locked while the entry is in use.
 4. The held ACQUIRE waits for the way, and the waiter waits behind the
-   held ACQUIRE, so neither is ever decided.
+   held ACQUIRE, so neither is decided.
 
 5.7 F3 (messages variant 5)
 ---------------------------
@@ -468,7 +470,7 @@ The models leave out the following, which the testbench must cover:
 7. Running and Results
 ======================
 
-`make model` generates each model with rumur (4 threads, deadlock
+``make model`` generates each model with rumur (4 threads, deadlock
 detection off, since liveness covers progress), compiles it with
 gcc -O2 -mcx16, and runs it under a limit of 300 seconds into build/model/.
 It fails when the design configuration or an alternative reports an error
@@ -508,20 +510,22 @@ pipeline 8  agreement of directory and pipelines               329,253
 pipeline 9  a miss found no victim after the issue check       407,418
 ==========  =================================================  =========
 
-The whole of `make model` took 496 s, with the passing pipeline runs at
+The whole of ``make model`` took 496 s, with the passing pipeline runs at
 87 s and 89 s. Before CLEAR_WAY was added it took 450 s on the same
-machine, with 542,363 pipeline states in 83 s. Offering the clear for
-every FAILED way, locked or not, gave 795,006 states in 116 s, and an
-earlier form that also held a written clear in a pending register gave
-987,610 states in 158 s. The design configuration therefore offers it only
-for a FAILED way that an entry locks. A message model with two ways, three
-lines and one credit per class explored about 1.2 million states in 142 s
-and did not finish within the limit, so the design configuration keeps one
-way and two lines, and only variant 1 runs at the larger size. A pipeline
-model with two other-set lookups passed with 1,191,018 states in 274 s,
-too close to the limit, so it was cut to one. Larger pipeline models (two
-credits per class with the set full at the start, or four class 0
-requests) also ran past the limit in the first version of the model.
+machine, with 542,363 pipeline states in 83 s. Offering the clear for every
+FAILED way, locked or not, gave 795,006 states in 116 s, and an earlier
+form that also held a written clear in a pending register gave 987,610
+states in 158 s. The design configuration therefore offers it only for a
+FAILED way that an entry locks.
+
+A message model with two ways, three lines and one credit per class
+explored about 1.2 million states in 142 s and did not finish within the
+limit, so the design configuration keeps one way and two lines, and only
+variant 1 runs at the larger size. A pipeline model with two other-set
+lookups passed with 1,191,018 states in 274 s, too close to the limit, so
+it was cut to one. Larger pipeline models (two credits per class with the
+set full at the start, or four class 0 requests) also ran past the limit in
+the first version of the model.
 
 7.1 Directed cases
 ------------------
@@ -531,7 +535,7 @@ the testbench in tests/cases/model_*.txt, at the design's full size (eight
 ways). None of them involves a victim-line message, so none changed with
 the RTL's rule. Lines 0x00000809, 0x00001012, 0x0000181B, 0x00002024,
 0x0000282D, 0x00003036, 0x0000383F, 0x00004041 and 0x00004848 all hash to
-shard 0, set 0. Every line of a case is one message:
+shard 0, set 0. Each line of a case is one message:
 
 .. code-block:: text
 
@@ -541,7 +545,7 @@ The fields are as follows:
 
 * cycle: for a request, the cycle after the case start at which the
   pipeline drives pipe_req_valid, or +N for N cycles after the previous
-  line's message was sent or received; for an expected response, a dash
+  line's message was sent or received. For an expected response, a dash
 * direction: req for a message sent by the pipeline, rsp for an expected
   response, csr for a register write (pipeline is then a dash, opcode is
   WRITE or READ, line is the register address, and data= gives the value)
