@@ -722,12 +722,13 @@ The design uses full scan with multiplexed scan flops. After synthesis the
 flow replaces each flop with its scan equivalent, with SE on scan_en and SI
 looped to the flop's output until the chains are stitched. The reset
 synchronizers and the first stages of the data synchronizers stay plain. In
-the RTL scan_out is tied to 0, and chain stitching has not been built yet.
-Chains will stay within one clock domain and be stitched by placement. In
-shift mode scan_en and test_mode are 1, both clocks run at 100 MHz,
-core_rst_n and reg_rst_n are held high, and all clock gates are open.
+the RTL scan_out is tied to 0. The flow stitches the chains on the
+detailed placement, in placement order, and each chain stays within one
+clock domain. In shift mode scan_en and test_mode are 1, both clocks run
+at 100 MHz, core_rst_n and reg_rst_n are held high, and all clock gates
+are open.
 
-The planned chains are listed in the following table.
+The chains are listed in the following table.
 
 =========================  =====  ========  ===============================
 Bits of scan_in, scan_out  Count  Clock     Content
