@@ -194,9 +194,11 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # margin, mostly scan paths (runs/11), so hold keeps 15 ps here and the
 # wider hold margin is taken at the tree. In run 18 the endpoints repaired
 # to the 15 ps margin here read down to -3.4 ps on the extracted routed top
-# (port registers into their class queues), a shift of at least 18.4 ps, so
-# the margin is 22 ps.
-TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=22 SLEW_MARGIN=25 CAP_MARGIN=20
+# (port registers into their class queues). A 22 ps margin found 5,939
+# endpoints under it, mostly scan inputs, and inserted about 35 buffers a
+# minute with the worst stuck at +12.1 ps on a scan input (run 19, stopped
+# after 50 minutes), so hold keeps 15 ps here.
+TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
