@@ -40,6 +40,9 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 18   top, pins beside the hub        clock tree  +21.6    0         +15.0   0         n/a    7,353     15fac96
 18   top, first tree routed          global rt.  -103.2   n/r       +15.0   0         n/a    n/r       95a42b4
 18   top, pin gate enables moved     GDS         +11.0    0         -3.4    0         0      8,179     e5aa0e8
+19   top, hold margin 22 ps          global rt.  n/r      n/r       n/r     0         n/a    n/r       86a4733
+19   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     e81ce96
+19   top, M5 pairs in channels       GDS         -2.9     -3        -39.1   0         0      8,187     e81ce96
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -65,5 +68,9 @@ first top row is the first tree of the new floorplan, with the placed
 area; its second is the global route of that tree, stopped on the pin gate
 enable; its third the kept run, read as run 17's, with the final area from
 the design-share script and its overflow from the first global route.
+Run 19's first row is the global route repair at a 22 ps hold margin,
+stopped in its hold repair. Its other rows come from one make signoff,
+read as run 18's; the shard's area is the sign-off figure with one flop
+per RTL register.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.
