@@ -95,20 +95,21 @@ clock trees, including its clock gates (120 at the top and 15 in each
 shard) and the trees inside the eight shards. Its insertion delay from each clock pin is given by its
 Liberty view, and the chip's tree must balance the chip registers that
 talk to the block against that delay. The mean core_clk arrival at the
-top's registers is given in the following table (sign-off, run 18).
+top's registers is given in the following table (sign-off, run 19).
 
 ======  ==========  =======================  ===========================
 Corner  Mean ps     Port registers within    Measured worst port
                     the mean, ps             register, ps
 ======  ==========  =======================  ===========================
-SS      746.6       62.5                     881.8 (135.2 off)
-TT      576.9       62.5                     698.3 (121.3 off)
-FF      481.9       62.5                     594.4 (112.4 off)
+SS      749.3       62.5                     905.4 (156.1 off)
+TT      584.3       62.5                     717.4 (133.1 off)
+FF      491.6       62.5                     611.2 (119.6 off)
 ======  ==========  =======================  ===========================
 
-The port registers do not all lie in that window yet: 65 of 1,079 are
-over at SS, the worst the reset branch registers beside shards 4 to 7,
-which count as port registers through the reset synchronizer's clear.
+One of the 1,079 port registers lies outside that window at every
+corner. It is the reset branch register of shard 5
+(u_reset_control.g_shard_pin[5].branch_n), which counts as a port
+register through the reset synchronizer's clear.
 The shard's own tree has 278 ps of mean insertion at SS and 166 ps at FF.
 
 Setting CONTROL[0] through the register port holds the 24 first-level
@@ -165,7 +166,7 @@ design specification states.
 6.1 Power
 ---------
 
-The power figures below are those of run 18, measured on the final
+The power figures below are those of run 19, measured on the final
 netlists of both levels with their extracted parasitics at the typical
 corner. Each window is the part of the bench's workload, quarter-load and
 idle test that the bench names, simulated on the netlists. Idle and
@@ -176,16 +177,16 @@ The standard-cell power of each level is given in the following table.
 Run         One shard  Busiest       Eight shards  Top's own  Block    Ratio
             (mean) mW  shard mW      mW            cells mW   mW
 ==========  =========  ============  ============  =========  =======  =====
-full load   6.096      6.791         48.770        16.998     65.763   1.000
-quarter     1.892      2.338         15.132        7.554      22.683   0.345
-idle        0.052      0.052         0.419         3.270      3.687    0.056
+full load   6.097      6.789         48.775        16.929     65.700   1.000
+quarter     1.892      2.338         15.134        7.590      22.722   0.346
+idle        0.052      0.052         0.419         3.314      3.731    0.057
 ==========  =========  ============  ============  =========  =======  =====
 
 The busiest shard is u_shard3 at full and quarter load. The SRAMs are kept
 out of the ratios. An SRAM counts as enabled in a window when the
 simulation shows its chip enable (ce_in) high for some part of it, and its
 power is then estimated at 1.2 mW, or 0.05 mW when disabled. No SRAM may be
-enabled in the idle window. The SRAM figures of run 18 are given in the
+enabled in the idle window. The SRAM figures of run 19 are given in the
 following table. Both power columns rest on the typical-only SRAM view and
 are estimates.
 
@@ -200,7 +201,7 @@ idle        0        64        3.2 (estimate)    8.250 (estimate)
 6.2 IR Drop
 -----------
 
-The drop figures of run 18 are given in the following table, at 1.25 times
+The drop figures of run 19 are given in the following table, at 1.25 times
 the full-load power of section 6.1 with every SRAM enabled at 1.2 mW. They
 rest on that SRAM estimate and are estimates. The shard is solved with the
 cell power of its busiest copy (u_shard3) and fed at its M6 supply pins,
@@ -213,16 +214,17 @@ Level  Rail  Power  Drop mV  Drop %  Limit   Worst point x, y    Instance at the
 =====  ====  =====  =======  ======  ======  ==================  ===============================
 shard  VDD   20.5   1.80     0.26    1.0     17.928, 84.510      clkbuf_3_5__f_u_lookup.unit_clock
 shard  VSS   20.5   2.26     0.32    1.0     17.928, 84.240      clkbuf_3_5__f_u_lookup.unit_clock
-top    VDD   178.0  11.40    1.63    2.0     242.460, 124.470    clkbuf_1_0_1_core_clk
-top    VSS   178.0  14.40    2.06    2.0     242.460, 124.740    delaybuf_118_core_clk
-sum    VDD          13.20    1.89    3.0
-sum    VSS          16.66    2.38    3.0
+top    VDD   178.0  6.90     0.99    2.0     307.476, 157.767    u_shard2
+top    VSS   178.0  8.20     1.17    2.0     63.396, 289.413     u_shard4
+sum    VDD          8.70     1.24    3.0
+sum    VSS          10.46    1.49    3.0
 =====  ====  =====  =======  ======  ======  ==================  ===============================
 
-The top's VSS drop is over its 2.0% share, so the drop check fails on run
-18, while both sums stay within 3%. The top's worst points are core_clk
-buffers at the west side of the channel between the second and third
-shards of the south row, 4.7 um from the channel's only M5 strap pair.
+Both levels stay within their shares and both sums within 3%. The top's
+worst points are at shard supply pins. The channel between the second and
+third shards of the south row, where run 18's worst points stood, now
+holds two M5 strap pairs. Sign-off's own drop at full load is 1.24% on
+VDD and 1.42% on VSS against the top's 1.6% share (run 19).
 The four maps are in runs/pictures as ir_shard_vdd.png, ir_shard_vss.png,
 ir_top_vdd.png and ir_top_vss.png.
 
@@ -235,7 +237,7 @@ copies the four drop maps of the last ir-drop run to runs/pictures. Each
 map shows the drop on M1 with its scale, and its PNG text names the script
 that made it, its inputs and the worst point. Both scripts must also fail
 on the damaged inputs of their fault targets (power-ratio-fault and
-ir-drop-fault). Run 18's figures come from its own power-ratio and
+ir-drop-fault). Run 19's figures come from its own power-ratio and
 ir-drop runs on its final databases and netlists.
 
 7. Hand-off Views
@@ -358,3 +360,28 @@ rules of section 3, including when they hand out their response credits
 after a reset (section 3.3), and the obligations of section 6. The
 register initiator must keep the access protocol of section 8.1 and drop
 csr_req while reg_rst_n is low (section 9.2).
+
+9. Open Items
+=============
+
+The block is not signed off. The views of section 7 come from the best
+routed database, and the misses that a chip build inherits from run 19
+are listed in the following table. Each stands in signoff/pending with
+its figure.
+
+==================  ======================  ==================================
+Item                Figure, run 19          Effect at the chip
+==================  ======================  ==================================
+hold at FF          -39.1 ps on 598         pipeline 1's port registers into
+                    endpoints               its class queues, inside the top
+setup at SS         -2.9 ps on 1 endpoint   inside the top, pipeline 1 to
+                                            pipeline 7's credit register
+slew                51 pins at SS, worst    inside the top, at long-wire
+                    0.423 ns against 0.32   buffer inputs
+port skew           156.1 ps at SS against  the reset branch register of
+                    62.5 ps                 shard 5 only (section 3)
+clock-pin slew      68.1 ps at TT against   9 register clock pins inside the
+                    60 ps                   top
+flat timing         hold -39.9 ps at FF     the same paths, and the reset
+                                            branch into u_shard0
+==================  ======================  ==================================

@@ -50,9 +50,9 @@ TRANSACTION_ENTRIES                       16 (range 16 to 48)
 Wait-queue slots per shard                16
 Lookup latency, no recall                 8 cycles (limit 12)
 Throughput, no recall, even spread        4 requests per cycle
-Shard cells                               27,986 synthesized, 25,320
-                                          placed
-Top cells                                 about 24,500 (quick synthesis)
+Shard cells                               29,953 synthesized, 28,676
+                                          final
+Top cells                                 27,952 counted, 46,689 final
 ========================================  =================================
 
 The names in the following table are fixed, because the sign-off limits
@@ -873,7 +873,12 @@ In the hub strip and along the west edge the top's cells use M1 and M2
 rails, as in the shard, and M5 straps 5.4 um apart. Stacked vias tie these
 straps up to M8, so that M6 and M7 stay free for signals. With the straps
 10.8 um apart, the rails between them cost 3.7 mV at a clock buffer on the
-far side of a channel (run 17).
+far side of a channel (run 17). The pairs stand at x = 5.9 + 5.4 k um. This
+puts two pairs in the 11.0 um channel between the second and third columns,
+clear of the shards' 1.08 um halos, one pair in each of the strips beside
+the shards, and one near the middle of each 10.6 um channel. With the
+pairs at 4.16 + 5.4 k um that channel kept one pair, and run 18's worst VSS
+drop stood 4.7 um from it.
 
 13. Layers
 ==========
@@ -1073,28 +1078,28 @@ The budgets that the sign-off limits and the project's scripts hold
 are listed in the following table, with the figures reached so far.
 
 ================================  ====================  ===================
-Item                              Budget                Figure, run 18
+Item                              Budget                Figure, run 19
 ================================  ====================  ===================
 Shard ports                       750 ps outside,       shard setup +19.5
                                   500 ps inside         ps at SS, signed
                                                         off
-Pipeline ports                    500 ps input, 560 ps  top setup +11.0 ps
+Pipeline ports                    500 ps input, 560 ps  top setup -2.9 ps
                                   output delay          at SS, routed
 Register port                     5 ns in and out       met in sign-off
                                   against reg_clk
-Static IR drop at full load       shard 0.8%, top 1.6%  top VDD 1.41%, VSS
-                                                        1.74% (sign-off)
+Static IR drop at full load       shard 0.8%, top 1.6%  top VDD 1.24%, VSS
+                                                        1.42% (sign-off)
 Cells, shard                      25,000 (ceiling       29,953 synthesized,
                                   50,000)               28,676 final
 Cells, top                        28,000 (ceiling       27,952 counted,
-                                  30,000 counted)       46,765 final
-Idle standard-cell power          at most 15% of full   5.6% of 65.8 mW, no
+                                  30,000 counted)       46,689 final
+Idle standard-cell power          at most 15% of full   5.7% of 65.7 mW, no
                                   load, no SRAM         SRAM enabled
                                   enabled
-Quarter-load standard-cell power  at most 40% of full   34.5%
+Quarter-load standard-cell power  at most 40% of full   34.6%
                                   load
 SLVT share                        at most 35% of cells  shard 0.7%, top
-                                  at each level         1.6% (final)
+                                  at each level         1.5% (final)
 Shard utilization                 54% at the start      56.7% final
 ================================  ====================  ===================
 
@@ -1256,22 +1261,24 @@ Stage                  Shard                      Top
 =====================  =========================  =========================
 Synthesis              29,953 cells, one flop     27,952 cells counted,
                        per RTL register           flops stored inverted
-Floorplan, power grid  built, 56.5% of the fixed  built, register port
+Floorplan, power grid  built, 56.6% of the fixed  built, register port
                        core                       beside the hub, M5 at
-                                                  5.4 um, M8 at 4.04 um
-Placement              built, setup met at SS     built, +60.4 ps at SS
+                                                  5.4 um (pairs at 5.9 +
+                                                  5.4 k um), M8 at 4.04 um
+Placement              built, setup met at SS     built, +35.2 ps at SS
 Scan stitching         built, four chains         built, five chains
-Clock tree             built                      built, +21.6 ps SS and
-                                                  +15.0 ps FF (estimated)
+Clock tree             built                      built, +22.5 ps SS and
+                                                  +14.6 ps FF (estimated)
 Global route           no overflow                no overflow
-Detailed route, GDS    no violation, +19.5 ps SS  no violation, +11.0 ps
-                       and +7.7 ps FF extracted   SS and -3.4 ps FF
+Detailed route, GDS    no violation, +19.5 ps SS  no violation, -2.9 ps
+                       and +7.7 ps FF extracted   SS and -39.1 ps FF
                                                   extracted
 Repair after routing   not used                   off: runs to its end,
                                                   but added slew pins on
                                                   run 17's top
 Views                  one corner a session       one corner a session
-Sign-off               SIGNOFF PASS               open (see the README)
+Sign-off               SIGNOFF PASS               not passed (hold, setup,
+                                                  slew, clocks)
 =====================  =========================  =========================
 
-The figures are those of run 18.
+The figures are those of run 19.
