@@ -210,14 +210,22 @@ Not done, and next
 
 - The fault targets of the own checks were still running when this record
   was written. Their results are not read here.
-- The pending rows were brought to run 19's figures and checked with
-  ``signoff run --only slack,ir,clocks,electrical`` on run 19's build
-  (see the README for its verdict).
+- The pending rows were brought to run 19's figures, with the IR rows
+  removed, and checked with ``signoff run --only
+  slack,ir,clocks,electrical`` on run 19's build: ir PASS, and slack,
+  clocks and electrical OPEN on their pending rows. The whole sign-off
+  was not run again with these rows.
 - Hold: the long clock net above is the cause, and the next change is in
   the tree's wire handling, not in a wider hold margin, which run 19
   showed to stall on scan inputs.
-- Slew: 51 pins at SS, worst at the inputs of long-wire buffers
-  (wire9428/A, 0.423 ns). Their nets were not read.
+- Slew: 51 pins at SS, worst at the inputs of long-wire buffers. The two
+  worst were read: wire9428 at (192.3, 220.9) um is driven by wire5932 at
+  (218.3, 98.0) um and wire9460 at (191.5, 221.1) um by wire5868 at
+  (206.8, 95.0) um. Each net runs about 150 um from the hub over shard 1
+  to the channel above it, where no repeater can stand, and a BUFx24 does
+  not drive that within 0.32 ns at SS. The other 49 pins were not read.
+  Such nets need a wider or higher route over the shard, or a repeater
+  site in the hub's top row and one in the channel.
 - The repair stage on the routed top stays off and was not run.
 - No release was made: the top is not signed off and the hold miss is
   worse than run 18's.

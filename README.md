@@ -33,9 +33,10 @@ The top's sign-off of run 19 ends SIGNOFF FAIL: 25 checks pass, ir fails
 only because its pending row no longer has a miss under it, slack fails
 on a new setup miss and on hold beyond run 18's figure, and clocks and
 electrical are open on their pending rows. The pending rows now carry run
-19's figures and the IR rows are removed; `signoff run --only
-slack,ir,clocks,electrical` on run 19's build with them gives
-PENDING_VERDICT.
+19's figures and the IR rows are removed. `signoff run --only
+slack,ir,clocks,electrical` on run 19's build with them gives ir PASS and
+slack, clocks and electrical OPEN, so the remaining checks fail only on
+pending rows. The whole sign-off has not been run again with these rows.
 
 Run 19 closes the static IR drop. The sign-off drop is 1.24% on VDD and
 1.42% on VSS against the top's 1.6% share, and the own check at 1.25
