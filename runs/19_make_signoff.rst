@@ -62,7 +62,7 @@ top global route and repair      09:49-10:33  no overflow, 163 hold buffers
 top detailed route               10:33-11:35  0 violations, 74 minutes
 top final, GDS and views         11:35-11:40  written
 top sign-off (-j 8, --record)    11:40-12:32  SIGNOFF FAIL
-own checks (second lane)         11:40-       see below
+own checks (second lane)         11:40-13:01  see below
 ===============================  ===========  ==============================
 
 Shard
@@ -208,8 +208,11 @@ ir_shard_vdd.png and ir_shard_vss.png (``make ir-pictures``).
 Not done, and next
 ==================
 
-- The fault targets of the own checks were still running when this record
-  was written. Their results are not read here.
+- make signoff ended at 13:01 with exit status 2, on the two failed steps
+  (signoff-top and flat-timing). Every fault target of the own checks
+  failed its damaged inputs as it must (clock-gating-fault,
+  scan-shift-top-fault, flat-timing-fault, design-share-fault,
+  power-ratio-fault, and ir-drop-fault with 5 of 5 damaged inputs).
 - The pending rows were brought to run 19's figures, with the IR rows
   removed, and checked with ``signoff run --only
   slack,ir,clocks,electrical`` on run 19's build: ir PASS, and slack,
