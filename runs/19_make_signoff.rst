@@ -1,6 +1,6 @@
-==========================================================
+============================================================
 Run 19: make signoff from an empty build folder, new M5 grid
-==========================================================
+============================================================
 
 Run 19 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 main with an empty build folder. It carries one grid change for the drop
