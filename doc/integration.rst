@@ -364,9 +364,10 @@ csr_req while reg_rst_n is low (section 9.2).
 9. Open Items
 =============
 
-The block is not signed off. The views of section 7 come from the best
-routed database, and the misses that a chip build inherits from run 19
-are listed in the following table. Each stands in signoff/pending with
+The block is not signed off. Run 19 wrote the views of section 7 from its
+routed databases, but make handoff has not gathered and checked them. The
+misses that a chip build would inherit from run 19 are listed in the
+following table. Each stands in signoff/pending with
 its figure.
 
 ==================  ======================  ==================================

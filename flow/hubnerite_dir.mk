@@ -188,16 +188,11 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # The repair at global route works to a wider setup margin than the stages
 # before it, since extraction read the routed top worse than the global
 # route's estimate: the crossbar paths repaired to +20 ps read -44.3 ps at
-# SS (runs/10). Slew and capacitance get 25% and 20%. Wider slew and hold
-# margins (35% and 30 ps) took 32 minutes of design repair and over 2,000
-# hold buffers in the first 40 minutes, with 7,689 endpoints under the
-# margin, mostly scan paths (runs/11), so hold keeps 15 ps here and the
-# wider hold margin is taken at the tree. In run 18 the endpoints repaired
-# to the 15 ps margin here read down to -3.4 ps on the extracted routed top
-# (port registers into their class queues). A 22 ps margin found 5,939
-# endpoints under it, mostly scan inputs, and inserted about 35 buffers a
-# minute with the worst stuck at +12.1 ps on a scan input (run 19, stopped
-# after 50 minutes), so hold keeps 15 ps here.
+# SS (runs/10). Slew and capacitance get 25% and 20%. Hold keeps 15 ps,
+# because wider margins stall on the scan paths: 30 ps left 7,689
+# endpoints under the margin after 40 minutes and 2,000 buffers (runs/11),
+# and 22 ps found 5,939 and inserted about 35 buffers a minute, stuck at
+# +12.1 ps on a scan input (run 19, stopped after 50 minutes).
 TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
 top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl

@@ -168,8 +168,8 @@ wire9980 (63.9, 98.8 um) is 205 um long, routed without a non-default
 rule on M5 (129 um), M4 (49 um) and M2 (27 um), and reads 111.8 ps at FF
 on extracted wires. The tree was balanced on an estimate that takes M5's
 resistance for every clock wire, so the branch that feeds shard 0's pin
-gate and pipeline 1's port gate arrives late once routed, and every short
-path into pipeline 1's queues misses hold. The fix belongs in the tree: a
+gate and pipeline 1's port gate arrives late once routed, and the short
+paths into pipeline 1's queues miss hold. The fix belongs in the tree: a
 non-default rule on upper layers for the tree's long nets, or repeaters
 at a spacing that the routed layers can drive, before the tree is
 balanced. Setup misses by 2.9 ps on one path from pipeline 1's class queue
