@@ -27,7 +27,7 @@ SHARD_VIEW_FILES = $(addprefix $(SHARD_VIEWS)/hubnerite_shard,.lef _slow.lib _fa
 TOP_SETTINGS := NUM_CORES SHARD_VIEWS
 
 .PHONY: shard-views-top synth-top floorplan-top place-top scan-top cts-top route-top final-top views-top signoff-top early-top check-floorplan-top check-floorplan-shard \
-        check-floorplan-faults
+        check-floorplan-faults layer-rc-fit
 
 # ---------------------------------------------------------------------------
 # Helpers
@@ -165,6 +165,7 @@ SHARD_FINAL_VIEW_FILES = $(addprefix $(SHARD_VIEWS_FINAL)/hubnerite_shard,.lef _
 TOP_CTS_HOLD_MARGIN   = 15
 top_cts_after        := stitch
 top_cts_inputs        = $(TOP_FLOW_DIR)/pre_cts.tcl $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/flow.sdc \
+                        $(TOP_FLOW_DIR)/layer_rc_fit.tcl \
                         $(FLOW_COMMON_DIR)/restitch_scan.tcl $(TOP_SDC) \
                         $(SHARD_FINAL_VIEW_FILES) $(FLOW_COMMON_DIR)/report_corners.tcl
 top_cts_outputs       = $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/timing_cts.txt $(TOP_REPORTS)/scan_chains_cts.txt
@@ -195,7 +196,7 @@ TOP_GRT_ARGUMENTS     = -congestion_iterations 20 -congestion_report_iter_step 5
 # +12.1 ps on a scan input (run 19, stopped after 50 minutes).
 TOP_GRT_MARGINS       = SETUP_SLACK_MARGIN=70 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=25 CAP_MARGIN=20
 top_grt_after        := cts
-top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl
+top_grt_inputs        = $(TOP_FLOW_DIR)/global_route.sh $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layer_rc_fit.tcl
 top_grt_outputs       = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc
 top_grt_command       = $(TOP_FLOW_DIR)/global_route.sh $(TOP_REPORTS) $(TOP_GRT_OVERFLOW) \
                             $(call top_final_run,$(TOP_FLOW_DIR)/global_route.tcl,5_1_grt,$(TOP_GRT_MARGINS) \
@@ -343,3 +344,20 @@ check-floorplan-faults:
 	    --top $(TOP_PLACED) --plan $(TOP_PLAN)/outline.json \
 	    --shard build/hubnerite_shard/results/asap7/hubnerite_shard/base/3_place.odb \
 	    --work build/check_floorplan
+
+# ---------------------------------------------------------------------------
+# Layer resistance and capacitance fitted to a routed top
+# ---------------------------------------------------------------------------
+# Writes flow/hubnerite_dir/layer_rc_fit.tcl from the routed top in this
+# build: its extraction (5_3_fillcell.spef) against its global routes
+# (5_1_grt.odb). Not part of the build, since the fit comes from a routed
+# top and the tree and global route read it; the committed file names the
+# run it came from.
+LAYER_RC_SOURCE ?= routed top of this build
+layer-rc-fit:
+	$(call top_final_run,$(FLOW_COMMON_DIR)/layer_rc_data.tcl,8_rc_extracted,REPORT_DB=6_final.odb \
+	    REPORT_SPEF=$(abspath $(TOP_RESULTS))/5_3_fillcell.spef REPORT_OUT=$(abspath $(TOP_REPORTS))/rc_extracted.csv)
+	$(call top_final_run,$(FLOW_COMMON_DIR)/layer_rc_data.tcl,8_rc_global_route,REPORT_DB=5_1_grt.odb \
+	    REPORT_SPEF=global_routing REPORT_OUT=$(abspath $(TOP_REPORTS))/rc_global_route.csv)
+	$(PYTHON) $(FLOW_COMMON_DIR)/fit_layer_rc.py $(TOP_REPORTS)/rc_extracted.csv \
+	    $(TOP_REPORTS)/rc_global_route.csv $(TOP_FLOW_DIR)/layer_rc_fit.tcl "$(LAYER_RC_SOURCE)"

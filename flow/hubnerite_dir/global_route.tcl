@@ -13,6 +13,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
 load_design 4_cts.odb 4_cts.sdc
 
+# The layers' resistance and capacitance fitted to run 19's extraction.
+# The platform's values gave 0.958 of the extracted capacitance and 1.31
+# of the wire resistance on the same global routes, with M5 at 0.172 fF/um
+# against 0.208, which hid part of the slew on the long M5 wires.
+source $::env(TOP_FLOW_DIR)/layer_rc_fit.tcl
+
 # Each incremental route, naming its own congestion report
 proc incremental_route { report } {
   log_cmd global_route -end_incremental -allow_congestion \

@@ -9,6 +9,29 @@
 # test_mode stayed held at 0 and the clock gates' SE pins kept slews of
 # 0.63 ns (run 09).
 set ::clock_tree_built 1
+
+# ---------------------------------------------------------------------------
+# Clock net rules
+# ---------------------------------------------------------------------------
+# The tree builder gives its upper nets a rule of double spacing, but no
+# estimate knows it: the tree, the repairs and global route all count those
+# nets at the default spacing. Extraction of run 19 read them at about half
+# the estimated capacitance (core_clk 8.8 fF against 17.8), while the nets
+# that the long-wire repair added after the rule had none and agreed with
+# their estimate. Branches behind rule nets came out up to 68 ps earlier at
+# FF than on global route's parasitics, those behind the repair's nets 14 ps,
+# and the registers on the second kind missed hold by up to 39.1 ps. With
+# the rule taken off every clock net, the routed tree is the one that was
+# balanced and repaired.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "post_cts: double spacing taken off $ruled clock nets"
+
 estimate_parasitics -placement
 read_sdc $::env(TOP_FLOW_SDC)
 
