@@ -211,19 +211,23 @@ top_route_outputs     = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.s
 top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_2_route,ROUTE_THREADS=$(TOP_ROUTE_THREADS)) && \
                         $(call top_final_orfs,do-5_3_fillcell do-5_route.sdc)
 
-# Repair of the routed top on its extracted parasitics, for the slew and
-# setup misses that only the extracted wires show (runs/11: 41 slew pins,
-# -3.9 ps). Only the nets of new and resized cells are rerouted. The
-# stage's report gives the violations that detailed route leaves, as the
-# route stage's log does. The margins cover the difference between this
-# extraction and sign-off's. The extraction comes from the timing report
-# before the repair, in a session of its own, since detailed route in the
-# session that extracted read every existing wire as broken (runs/12).
-TOP_ECO_MARGINS       = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 \
-                        ECO_SHARD_HOLD_MARGIN=25
-top_eco_after        := route
-top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
-top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
+# Repair of the routed top on its extracted parasitics, for the hold and
+# setup misses that only the extracted wires show. Only the nets of new and
+# resized cells are rerouted. The stage's report gives the violations that
+# detailed route leaves, as the route stage's log does. The margins cover
+# the difference between this extraction and sign-off's. The extraction
+# comes from the timing report before the repair, in a session of its own,
+# since detailed route in the session that extracted read every existing
+# wire as broken (runs/12).
+#
+# Global route reads the clock nets about a fifth above their extracted
+# capacitance (run 20: 1.22 of it over 1,555 clock nets, 1.01 over the
+# signal nets, with the same layer lengths), and not evenly: pipeline 0's
+# port registers came out 46 ps earlier at FF than on global route's
+# parasitics and its class queues 20 ps, so hold repaired to +15 ps there
+# read -12.3 ps extracted, on 382 endpoints. This stage repairs hold on the
+# extraction itself.
+#
 # In run 17 the repair's detailed route stopped in its third round, 45
 # minutes in, on a scan-enable pin without an access point (DRT-1231 at
 # g_pipeline[0].u_ingress.g_class[0].u_queue/g_entry[1].stored_data[2]):
@@ -232,12 +236,12 @@ top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.
 # 6 threads: 1 h 48 min, 21.1 GiB at its peak, 0 violations after seven
 # rounds. On a new extraction hold at FF went from -17.5 to +5.2 ps and
 # setup at SS from +6.4 to +14.5 ps, but slew pins at SS rose from 37 to
-# 82, 58 of them in u_control_registers where 35 buffers were added, and
-# two capacitance pins appeared. The repair warns that it has no wire
-# estimate for the nets that it changes (EST-0027), which is the likely
-# cause, not yet tried. Until that is mended, TOP_ROUTE_REPAIR = 0 passes
-# the routed database on unrepaired, and eco.txt says so.
-TOP_ROUTE_REPAIR     ?= 0
+# 82, 58 of them in u_control_registers where design repair added 35
+# buffers on nets without parasitics (EST-0027). Design repair is now left
+# out of this stage, and setup is repaired by sizing only (eco.tcl).
+# TOP_ROUTE_REPAIR = 0 passes the routed database on unrepaired, and
+# eco.txt says so.
+TOP_ROUTE_REPAIR     ?= 1
 top_eco_repair        = $(if $(filter 1,$(TOP_ROUTE_REPAIR)),\
                         $(call top_final_run,$(TOP_FLOW_DIR)/eco.tcl,5_5_eco,ECO_THREADS=$(TOP_ROUTE_THREADS) \
                             ECO_SDC=$(abspath $(TOP_SDC)) $(TOP_ECO_MARGINS)),\

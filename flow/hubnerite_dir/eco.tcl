@@ -27,8 +27,15 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+# A net that a repair splits has no parasitics left in the extraction and
+# no estimate either (EST-0027), so the repair reads it as a bare pin load.
+# On run 17's top the design repair here added 35 buffers to
+# u_control_registers and slew pins at SS rose from 37 to 82. Setup is
+# therefore repaired by sizing alone, which keeps every wire and its
+# extraction, and design repair is left to global route. Hold buffers split
+# only the endpoint's net, next to the endpoint.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Hold into the shards
