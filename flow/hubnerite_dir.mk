@@ -227,7 +227,11 @@ top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_
 # parasitics and its class queues 20 ps, so hold repaired to +15 ps there
 # read -12.3 ps extracted, on 382 endpoints. This stage repairs hold on the
 # extraction itself.
-#
+TOP_ECO_MARGINS       = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SHARD_HOLD_MARGIN=25
+top_eco_after        := route
+top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
+top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
+
 # In run 17 the repair's detailed route stopped in its third round, 45
 # minutes in, on a scan-enable pin without an access point (DRT-1231 at
 # g_pipeline[0].u_ingress.g_class[0].u_queue/g_entry[1].stored_data[2]):
