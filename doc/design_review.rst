@@ -215,11 +215,11 @@ four-state reset simulation    no control or data output unknown for 400
                                cycles after reset (tests/four_state)
 floorplan check script         both placed levels pass; each of eleven
                                planted faults is caught
-make signoff, run 19           testbench, mutants and coverage pass at
+make signoff, run 20           testbench, mutants and coverage pass at
                                both levels; the shard is signed off and
-                               the top is not (hold, setup, slew, port
-                               skew); four-state, clock gating, scan
-                               shift, power ratio and IR drop pass
+                               the top is not (hold, slew, port skew);
+                               four-state, clock gating, scan shift,
+                               power ratio and IR drop pass
 =============================  =============================================
 
 The variants and the rule that each removes are listed in Hubnerite-DIR

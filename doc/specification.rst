@@ -52,7 +52,7 @@ Lookup latency, no recall                 8 cycles (limit 12)
 Throughput, no recall, even spread        4 requests per cycle
 Shard cells                               29,953 synthesized, 28,676
                                           final
-Top cells                                 27,952 counted, 46,689 final
+Top cells                                 27,952 counted, 47,038 final
 ========================================  =================================
 
 The names in the following table are fixed, because the sign-off limits
@@ -1078,12 +1078,12 @@ The budgets that the sign-off limits and the project's scripts hold
 are listed in the following table, with the figures reached so far.
 
 ================================  ====================  ===================
-Item                              Budget                Figure, run 19
+Item                              Budget                Figure, run 20
 ================================  ====================  ===================
 Shard ports                       750 ps outside,       shard setup +19.5
                                   500 ps inside         ps at SS, signed
                                                         off
-Pipeline ports                    500 ps input, 560 ps  top setup -2.9 ps
+Pipeline ports                    500 ps input, 560 ps  top setup +4.7 ps
                                   output delay          at SS, routed
 Register port                     5 ns in and out       met in sign-off
                                   against reg_clk
@@ -1092,8 +1092,8 @@ Static IR drop at full load       shard 0.8%, top 1.6%  top VDD 1.24%, VSS
 Cells, shard                      25,000 (ceiling       29,953 synthesized,
                                   50,000)               28,676 final
 Cells, top                        28,000 (ceiling       27,952 counted,
-                                  30,000 counted)       46,689 final
-Idle standard-cell power          at most 15% of full   5.7% of 65.7 mW, no
+                                  30,000 counted)       47,038 final
+Idle standard-cell power          at most 15% of full   5.7% of 65.8 mW, no
                                   load, no SRAM         SRAM enabled
                                   enabled
 Quarter-load standard-cell power  at most 40% of full   34.6%
@@ -1267,18 +1267,21 @@ Floorplan, power grid  built, 56.6% of the fixed  built, register port
                                                   5.4 k um), M8 at 4.04 um
 Placement              built, setup met at SS     built, +35.2 ps at SS
 Scan stitching         built, four chains         built, five chains
-Clock tree             built                      built, +22.5 ps SS and
-                                                  +14.6 ps FF (estimated)
+Clock tree             built                      built, +37.1 ps SS and
+                                                  +14.3 ps FF (estimated),
+                                                  clock nets at default
+                                                  spacing
 Global route           no overflow                no overflow
-Detailed route, GDS    no violation, +19.5 ps SS  no violation, -2.9 ps
-                       and +7.7 ps FF extracted   SS and -39.1 ps FF
+Detailed route, GDS    no violation, +19.5 ps SS  no violation, +0.8 ps
+                       and +7.7 ps FF extracted   SS and -12.3 ps FF
                                                   extracted
-Repair after routing   not used                   off: runs to its end,
-                                                  but added slew pins on
-                                                  run 17's top
+Repair after routing   not used                   hold and sizing on the
+                                                  extraction, no
+                                                  violation, +4.7 ps SS
+                                                  and -3.2 ps FF
 Views                  one corner a session       one corner a session
-Sign-off               SIGNOFF PASS               not passed (hold, setup,
-                                                  slew, clocks)
+Sign-off               SIGNOFF PASS               not passed (hold, slew,
+                                                  port skew)
 =====================  =========================  =========================
 
-The figures are those of run 19.
+The figures are those of run 20.

@@ -43,6 +43,9 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 19   top, hold margin 22 ps          global rt.  n/r      n/r       n/r     0         n/a    n/r       86a4733
 19   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     e81ce96
 19   top, M5 pairs in channels       GDS         -2.9     -3        -39.1   0         0      8,187     e81ce96
+20   top, clock nets without rule    GDS         +0.8     0         -12.3   0         0      n/r       fa2c16f
+20   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     6499ac3
+20   top, repair stage on            GDS         +4.7     0         -3.2    0         0      8,232     6499ac3
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -71,6 +74,9 @@ the design-share script and its overflow from the first global route.
 Run 19's first row is the global route repair at a 22 ps hold margin,
 stopped in its hold repair. Its other rows come from one make signoff,
 read as run 18's; the shard's area is the sign-off figure with one flop
-per RTL register.
+per RTL register. Run 20's first top row is the routed top before the
+repair stage, from the final report of run 19's clone; its other rows
+come from the make signoff in the copy of that build, with the top's
+area from the design-share script.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.
