@@ -45,7 +45,9 @@ its setup row in `signoff/pending` no longer has a miss under it (the row
 is since removed), and electrical and clocks are open on their pending
 rows. Setup is met, hold misses by 3.2 ps on 4 endpoints (run 19: 39.1 ps
 on 598), slew pins fell from 51 to 20, and clock-pin slew is met. The
-pending rows now carry run 20's figures. The whole sign-off has not been
+pending rows now carry run 20's figures. `signoff run --only
+slack,clocks,electrical,ir` on run 20's build with them gives slack,
+clocks and electrical OPEN and ir PASS; the whole sign-off has not been
 run again with them.
 
 The top misses, each in `signoff/pending` with its figure:
