@@ -226,8 +226,11 @@ top_route_command     = $(call top_final_run,$(TOP_FLOW_DIR)/detail_route.tcl,5_
 # port registers came out 46 ps earlier at FF than on global route's
 # parasitics and its class queues 20 ps, so hold repaired to +15 ps there
 # read -12.3 ps extracted, on 382 endpoints. This stage repairs hold on the
-# extraction itself.
-TOP_ECO_MARGINS       = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=5 ECO_SHARD_HOLD_MARGIN=25
+# extraction itself. Its hold margin covers the difference between its own
+# reading and the extraction after its reroute: at 5 ps it read +5.1 ps
+# where the new extraction read -3.2 ps on four paths that it had not
+# touched (run 20); at 12 ps the final extraction read +7.1 ps (run 21).
+TOP_ECO_MARGINS       = ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=12 ECO_SHARD_HOLD_MARGIN=25
 top_eco_after        := route
 top_eco_inputs        = $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tcl $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(TOP_SDC)
 top_eco_outputs       = $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/timing_routed.txt $(TOP_REPORTS)/eco.txt
