@@ -215,9 +215,9 @@ four-state reset simulation    no control or data output unknown for 400
                                cycles after reset (tests/four_state)
 floorplan check script         both placed levels pass; each of eleven
                                planted faults is caught
-make signoff, run 20           testbench, mutants and coverage pass at
+make signoff, run 21           testbench, mutants and coverage pass at
                                both levels; the shard is signed off and
-                               the top is not (hold, slew, port skew);
+                               the top is not (slew, port skew);
                                four-state, clock gating, scan shift,
                                power ratio and IR drop pass
 =============================  =============================================

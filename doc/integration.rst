@@ -95,15 +95,15 @@ clock trees, including its clock gates (120 at the top and 15 in each
 shard) and the trees inside the eight shards. Its insertion delay from each clock pin is given by its
 Liberty view, and the chip's tree must balance the chip registers that
 talk to the block against that delay. The mean core_clk arrival at the
-top's registers is given in the following table (sign-off, run 20).
+top's registers is given in the following table (sign-off, run 21).
 
 ======  ==========  =======================  ===========================
 Corner  Mean ps     Port registers within    Measured worst port
                     the mean, ps             register, ps
 ======  ==========  =======================  ===========================
-SS      787.0       62.5                     939.7 (152.7 off)
-TT      611.7       62.5                     742.3 (130.6 off)
-FF      513.4       62.5                     630.8 (117.4 off)
+SS      787.1       62.5                     940.5 (153.4 off)
+TT      611.8       62.5                     743.0 (131.3 off)
+FF      513.5       62.5                     631.5 (118.0 off)
 ======  ==========  =======================  ===========================
 
 At SS, 65 of the 1,079 port registers lie outside that window; at TT and
@@ -167,7 +167,7 @@ design specification states.
 6.1 Power
 ---------
 
-The power figures below are those of run 20, measured on the final
+The power figures below are those of run 21, measured on the final
 netlists of both levels with their extracted parasitics at the typical
 corner. Each window is the part of the bench's workload, quarter-load and
 idle test that the bench names, simulated on the netlists. Idle and
@@ -178,16 +178,16 @@ The standard-cell power of each level is given in the following table.
 Run         One shard  Busiest       Eight shards  Top's own  Block    Ratio
             (mean) mW  shard mW      mW            cells mW   mW
 ==========  =========  ============  ============  =========  =======  =====
-full load   6.098      6.792         48.781        17.005     65.782   1.000
-quarter     1.892      2.339         15.137        7.643      22.777   0.346
-idle        0.052      0.052         0.419         3.337      3.754    0.057
+full load   6.098      6.792         48.781        17.013     65.789   1.000
+quarter     1.892      2.339         15.137        7.647      22.781   0.346
+idle        0.052      0.052         0.419         3.339      3.756    0.057
 ==========  =========  ============  ============  =========  =======  =====
 
 The busiest shard is u_shard3 at full and quarter load. The SRAMs are kept
 out of the ratios. An SRAM counts as enabled in a window when the
 simulation shows its chip enable (ce_in) high for some part of it, and its
 power is then estimated at 1.2 mW, or 0.05 mW when disabled. No SRAM may be
-enabled in the idle window. The SRAM figures of run 20 are given in the
+enabled in the idle window. The SRAM figures of run 21 are given in the
 following table. Both power columns rest on the typical-only SRAM view and
 are estimates.
 
@@ -202,7 +202,7 @@ idle        0        64        3.2 (estimate)    8.250 (estimate)
 6.2 IR Drop
 -----------
 
-The drop figures of run 20 are given in the following table, at 1.25 times
+The drop figures of run 21 are given in the following table, at 1.25 times
 the full-load power of section 6.1 with every SRAM enabled at 1.2 mW. They
 rest on that SRAM estimate and are estimates. The shard is solved with the
 cell power of its busiest copy (u_shard3) and fed at its M6 supply pins,
@@ -225,7 +225,7 @@ Both levels stay within their shares and both sums within 3%. The top's
 worst points are at shard supply pins. The channel between the second and
 third shards of the south row, where run 18's worst points stood, now
 holds two M5 strap pairs. Sign-off's own drop at full load is 1.24% on
-VDD and 1.42% on VSS against the top's 1.6% share (run 20).
+VDD and 1.42% on VSS against the top's 1.6% share (run 21).
 The four maps are in runs/pictures as ir_shard_vdd.png, ir_shard_vss.png,
 ir_top_vdd.png and ir_top_vss.png.
 
@@ -238,7 +238,7 @@ copies the four drop maps of the last ir-drop run to runs/pictures. Each
 map shows the drop on M1 with its scale, and its PNG text names the script
 that made it, its inputs and the worst point. Both scripts must also fail
 on the damaged inputs of their fault targets (power-ratio-fault and
-ir-drop-fault). Run 20's figures come from its own power-ratio and
+ir-drop-fault). Run 21's figures come from its own power-ratio and
 ir-drop runs on its final databases and netlists.
 
 7. Hand-off Views
@@ -365,22 +365,21 @@ csr_req while reg_rst_n is low (section 9.2).
 9. Open Items
 =============
 
-The block is not signed off. Run 20 wrote the views of section 7 from its
+The block is not signed off. Run 21 wrote the views of section 7 from its
 routed databases, but make handoff has not gathered and checked them. The
-misses that a chip build would inherit from run 20 are listed in the
+misses that a chip build would inherit from run 21 are listed in the
 following table. Each stands in signoff/pending with
 its figure.
 
 ==================  ======================  ==================================
-Item                Figure, run 20          Effect at the chip
+Item                Figure, run 21          Effect at the chip
 ==================  ======================  ==================================
-hold at FF          -3.2 ps on 4 endpoints  pipeline 0's port register
-                                            input_data[35] into its class
-                                            queue 0, inside the top
-slew                20 pins at SS, worst    inside the top, mostly at
+slew                21 pins at SS, worst    inside the top, mostly at
                     0.433 ns against 0.32   long-wire buffer inputs
-port skew           152.7 ps at SS against  65 port registers at SS, the
+port skew           153.4 ps at SS against  65 port registers at SS, the
                     62.5 ps                 reset branch register of shard 5
                                             alone at TT and FF (section 3)
-flat timing         hold -3.2 ps at FF      the same paths as sign-off's
+flat timing         setup -2.3 ps at SS on  the response crossbar into shard
+                    one path                6's output clock gate enable,
+                                            across the shard's edge
 ==================  ======================  ==================================

@@ -52,7 +52,7 @@ Lookup latency, no recall                 8 cycles (limit 12)
 Throughput, no recall, even spread        4 requests per cycle
 Shard cells                               29,953 synthesized, 28,676
                                           final
-Top cells                                 27,952 counted, 47,038 final
+Top cells                                 27,952 counted, 47,111 final
 ========================================  =================================
 
 The names in the following table are fixed, because the sign-off limits
@@ -1078,12 +1078,12 @@ The budgets that the sign-off limits and the project's scripts hold
 are listed in the following table, with the figures reached so far.
 
 ================================  ====================  ===================
-Item                              Budget                Figure, run 20
+Item                              Budget                Figure, run 21
 ================================  ====================  ===================
 Shard ports                       750 ps outside,       shard setup +19.5
                                   500 ps inside         ps at SS, signed
                                                         off
-Pipeline ports                    500 ps input, 560 ps  top setup +4.7 ps
+Pipeline ports                    500 ps input, 560 ps  top setup +15.1
                                   output delay          at SS, routed
 Register port                     5 ns in and out       met in sign-off
                                   against reg_clk
@@ -1092,7 +1092,7 @@ Static IR drop at full load       shard 0.8%, top 1.6%  top VDD 1.24%, VSS
 Cells, shard                      25,000 (ceiling       29,953 synthesized,
                                   50,000)               28,676 final
 Cells, top                        28,000 (ceiling       27,952 counted,
-                                  30,000 counted)       47,038 final
+                                  30,000 counted)       47,111 final
 Idle standard-cell power          at most 15% of full   5.7% of 65.8 mW, no
                                   load, no SRAM         SRAM enabled
                                   enabled
@@ -1277,11 +1277,11 @@ Detailed route, GDS    no violation, +19.5 ps SS  no violation, +0.8 ps
                                                   extracted
 Repair after routing   not used                   hold and sizing on the
                                                   extraction, no
-                                                  violation, +4.7 ps SS
-                                                  and -3.2 ps FF
+                                                  violation, +15.1 ps SS
+                                                  and +7.1 ps FF
 Views                  one corner a session       one corner a session
-Sign-off               SIGNOFF PASS               not passed (hold, slew,
-                                                  port skew)
+Sign-off               SIGNOFF PASS               not passed (slew, port
+                                                  skew)
 =====================  =========================  =========================
 
-The figures are those of run 20.
+The figures are those of run 21.

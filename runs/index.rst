@@ -46,6 +46,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 20   top, clock nets without rule    GDS         +0.8     0         -12.3   0         0      n/r       fa2c16f
 20   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     6499ac3
 20   top, repair stage on            GDS         +4.7     0         -3.2    0         0      8,232     6499ac3
+21   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     98cd41d
+21   top, repair hold margin 12 ps   GDS         +15.1    0         +7.1    0         0      8,240     8706950
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -77,6 +79,9 @@ read as run 18's; the shard's area is the sign-off figure with one flop
 per RTL register. Run 20's first top row is the routed top before the
 repair stage, from the final report of run 19's clone; its other rows
 come from the make signoff in the copy of that build, with the top's
-area from the design-share script.
+area from the design-share script. Run 21's rows come from one make
+signoff in a copy of run 20's build, read as run 20's; its repair-stage
+setting was given on make's command line at 98cd41d and is that of
+8706950.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -14,7 +14,7 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 20, the final report's routing picture): the eight
+The routed top (run 21, the final report's routing picture): the eight
 shards in an L, the hub along the south edge with the pipeline ports under
 it, the register port and test pins on the west edge beside the hub, and
 the crypto quarter empty at the north-east. The routed shard is
@@ -23,14 +23,14 @@ runs/pictures/shard_routed.png.
 ## Status
 
 The design is not signed off, and no release has been made. The figures
-below come from run 20 (runs/20_clock_parasitics.rst) on commit 6499ac3:
-the top's clock tree, global route, detailed route and the repair stage
-on the routed top, run in run 19's clone, where the shard and the top up
-to scan stitching were reused by the content of their inputs, and then
-`make signoff` in a copy of that build. It is not a `make signoff` from an
-empty build folder. The shard ends `signoff` with SIGNOFF PASS. The top's
-global route ends with no overflow, and detailed route and the repair
-stage with no violation.
+below come from run 21 (runs/21_repair_margin.rst), whose repair-stage
+setting is that of commit 8706950: the repair stage on the routed top at
+a 12 ps hold margin, and every stage after it, run with `make signoff` in
+a copy of run 20's build (runs/20_clock_parasitics.rst), where the shard
+and the top up to detailed route were reused by the content of their
+inputs. Neither run is a `make signoff` from an empty build folder. The
+shard ends `signoff` with SIGNOFF PASS. The top's global route ends with
+no overflow, and detailed route and the repair stage with no violation.
 
 Run 20 found the cause of run 19's hold miss: the tree's double-spacing
 rule on 345 upper clock nets, which no estimate counts, so extraction made
@@ -38,37 +38,29 @@ those branches up to 68 ps earlier at FF than global route had read them.
 The rule is now taken off every clock net after the tree, global route
 reads layer values fitted to the extraction, and the repair stage on the
 routed top runs by default, with hold repair on the extraction and no
-design repair.
+design repair. Run 21 raised the stage's hold margin to cover the 8.3 ps
+between its own reading and the extraction after its reroute.
 
-The top's sign-off of run 20 ends SIGNOFF FAIL: slack fails only because
-its setup row in `signoff/pending` no longer has a miss under it (the row
-is since removed), and electrical and clocks are open on their pending
-rows. Setup is met, hold misses by 3.2 ps on 4 endpoints (run 19: 39.1 ps
-on 598), slew pins fell from 51 to 20, and clock-pin slew is met. The
-pending rows now carry run 20's figures. `signoff run --only
-slack,clocks,electrical,ir` on run 20's build with them gives slack,
-clocks and electrical OPEN and ir PASS; the whole sign-off has not been
-run again with them.
+In the top's sign-off of run 21, setup and hold are met at every corner
+in both modes (run 19: -2.9 ps and -39.1 ps), clock-pin slew is met, and
+the static drop passes. Slack fails only because its hold row in
+`signoff/pending` no longer has a miss under it (the row is since
+removed); electrical and clocks are open on their pending rows.
 
 The top misses, each in `signoff/pending` with its figure:
 
-- hold at FF, -3.2 ps on 4 endpoints, pipeline 0's port register
-  input_data[35] into its class queue 0: the repair stage read +5.1 ps on
-  its own timing of the extraction, and the extraction after its reroute
-  reads 8.3 ps less;
-- slew, 20 pins at SS (worst 0.433 ns against 0.32), mostly the inputs of
+- slew, 21 pins at SS (worst 0.433 ns against 0.32), mostly the inputs of
   long-wire buffers fed from the hub across a shard;
-- port skew at SS, 152.7 ps on 65 of 1,079 port registers (at TT and FF
+- port skew at SS, 153.4 ps on 65 of 1,079 port registers (at TT and FF
   only shard 5's reset branch register is over);
-- flat timing, the same hold miss (-3.2 ps at FF on 4 endpoints).
+- flat timing, setup -2.3 ps at SS on one path from the response
+  crossbar into shard 6's output clock gate enable, which sign-off, timing
+  the shard by its Liberty view, does not see.
 
 The four-state, clock gating, scan shift, design share, power ratio and
 IR drop checks pass.
 
-Hold has now had five attempts (a 35 ps margin at the tree in run 18, the
-repair stage on run 17's routed top, a 22 ps margin at global route in run
-19, the clock nets without the rule and with fitted layer values, and the
-repair stage on the extraction in run 20). Slew has had three, and port
+Hold has had six attempts and is now met. Slew has had three and port
 skew two; run 20's tree, on the fitted clock wire value, widened the
 spread at SS.
 
@@ -77,55 +69,55 @@ RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
 left for the crypto block. The shard's core is fixed with it at
 106.92 x 114.21 um.
 
-The next work: a hold margin in the repair stage that covers the 8.3 ps
-between its reading and the new extraction, or a second round of the
-stage; the clock nets' capacitance, which global route still reads 1.22
-times the extraction; the long-wire buffers' input nets across the
-shards; the port registers' window at SS; then `make signoff` from an
-empty build folder for release 1.0.
+The next work: the long-wire buffers' input nets across the shards, the
+port registers' window at SS, the shard-edge setup path that flat timing
+shows (the repair stage's delay cells on shard inputs are the first
+suspect, not yet read), the clock nets' capacitance, which global route
+still reads 1.22 times the extraction, then `make signoff` from an empty
+build folder for release 1.0.
 
 The table gives each target with its figure and the run that measured
 it.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 20 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 20 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 20 | met |
-| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 to 20 | met |
-| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off and design share, runs 16 to 20 | met |
-| Shard utilization at the start | 54% | 56.6% in the fixed core, with one flop per RTL register (56.7% final) | floorplan, and design share of run 20 | over, a stated deviation forced by the fixed outline |
-| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 to 20 | met |
-| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 to 20 | met |
-| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 20 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 20 | met |
-| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 20 | met |
-| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,038 final | top sign-off and design share, run 20 | met |
-| Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in run 20) | met |
-| Top setup and hold after the clock tree | 0 ps | +37.1 ps SS, +14.3 ps FF (the tree's own repair, fitted clock wire value) | run 20 | met at that stage |
-| Top global route | no overflow | none after the first route and after every repair | run 20 | met |
-| Top detailed route | no violation | none left, 41 minutes on 12 threads | run 20 | met |
-| Top repair on the routed database | runs to its end | 174 hold delay cells, 41 on shard pins, 6 cells resized; 0 violations left, 29 minutes on 12 threads | run 20 | met |
-| Top setup slack at SS, extracted | 0 ps | +4.7 ps | top sign-off, run 20 | met |
-| Top hold slack at FF, extracted | 0 ps | -3.2 ps on 4 endpoints (pipeline 0's port register input_data[35] into its class queue 0), both modes; met at TT and SS | top sign-off, run 20 | open |
-| Top slew and capacitance | Liberty and SDC limits | 20 slew pins at SS (worst 0.433 ns), no capacitance pin | top sign-off, run 20 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 152.7 ps at SS on 65 of 1,079 port registers (worst the reset branch register of shard 5; at TT and FF that register alone); clock-pin slew met | top sign-off, run 20 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (a setup pending row with nothing under it, since removed), clocks and electrical open | top sign-off, run 20 | open |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 21 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 21 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 21 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 to 21 | met |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off and design share, runs 16 to 21 | met |
+| Shard utilization at the start | 54% | 56.6% in the fixed core, with one flop per RTL register (56.7% final) | floorplan, and design share of run 21 | over, a stated deviation forced by the fixed outline |
+| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 to 21 | met |
+| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 to 21 | met |
+| Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 21 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 21 | met |
+| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 21 | met |
+| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,111 final | top sign-off and design share, run 21 | met |
+| Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in runs 20 and 21) | met |
+| Top setup and hold after the clock tree | 0 ps | +37.1 ps SS, +14.3 ps FF (the tree's own repair, fitted clock wire value) | run 20 (reused in run 21) | met at that stage |
+| Top global route | no overflow | none after the first route and after every repair | run 20 (reused in run 21) | met |
+| Top detailed route | no violation | none left, 41 minutes on 12 threads | run 20 (reused in run 21) | met |
+| Top repair on the routed database | runs to its end | 272 hold delay cells, 16 on shard pins, 6 cells resized; 0 violations left, 32 minutes on 12 threads | run 21 | met |
+| Top setup slack at SS, extracted | 0 ps | +15.1 ps | top sign-off, run 21 | met |
+| Top hold slack at FF, extracted | 0 ps | +7.1 ps, both modes | top sign-off, run 21 | met |
+| Top slew and capacitance | Liberty and SDC limits | 21 slew pins at SS (worst 0.433 ns), no capacitance pin | top sign-off, run 21 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 153.4 ps at SS on 65 of 1,079 port registers (worst the reset branch register of shard 5; at TT and FF that register alone); clock-pin slew met | top sign-off, run 21 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (a hold pending row with nothing under it, since removed), clocks and electrical open | top sign-off, run 21 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Block cells, placed (planned 215,000) | none | 276,446: the top's 47,038 final cells and 8 x 28,676 of the shard | design share, run 20 | over the plan, within both levels' size limits |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.7% of 65.8 mW; no SRAM enabled | power ratio on both final netlists, run 20 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.6% | power ratio on both final netlists, run 20 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 0.99% VDD, 1.17% VSS; sum 1.24% VDD, 1.49% VSS | IR drop own check, run 20 | met |
-| Static IR drop in sign-off, full load | top's share 1.6% | VDD 1.24%; VSS 1.42% (9.97 mV) | sign-off ir, run 20 | met |
-| Flat timing across both levels | no setup or hold miss | setup +0.3 ps at SS; hold -3.2 ps at FF on 4 endpoints (sign-off's paths) | flat timing, run 20 | open |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 20 | met |
-| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 20 | met |
+| Block cells, placed (planned 215,000) | none | 276,519: the top's 47,111 final cells and 8 x 28,676 of the shard | design share, run 21 | over the plan, within both levels' size limits |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.7% of 65.8 mW; no SRAM enabled | power ratio on both final netlists, run 21 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.6% | power ratio on both final netlists, run 21 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 0.99% VDD, 1.17% VSS; sum 1.24% VDD, 1.49% VSS | IR drop own check, run 21 | met |
+| Static IR drop in sign-off, full load | top's share 1.6% | VDD 1.24%; VSS 1.42% (9.97 mV) | sign-off ir, run 21 | met |
+| Flat timing across both levels | no setup or hold miss | setup -2.3 ps at SS on one path into shard 6's output clock gate enable; hold +2.4 ps at FF | flat timing, run 21 | open |
+| SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 21 | met |
+| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 21 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 20).
+netlist in all eight places (run 21).
 
 ## Tools
 
