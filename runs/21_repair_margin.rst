@@ -138,6 +138,11 @@ check read +0.3 ps of setup at SS.
 Not done, and next
 ==================
 
+- The pending rows were brought to run 21's figures, with the hold row
+  removed, and checked with ``signoff run --only
+  slack,clocks,electrical`` on run 21's build: slack PASS, clocks and
+  electrical OPEN on their pending rows. The whole sign-off was not run
+  again with these rows.
 - make signoff ran in a copy of run 20's build with every stage before
   the repair stage reused; it is not the make signoff from an empty build
   folder that release 1.0 needs.

@@ -46,6 +46,10 @@ in both modes (run 19: -2.9 ps and -39.1 ps), clock-pin slew is met, and
 the static drop passes. Slack fails only because its hold row in
 `signoff/pending` no longer has a miss under it (the row is since
 removed); electrical and clocks are open on their pending rows.
+`signoff run --only slack,clocks,electrical` on run 21's build with the
+new rows gives slack PASS and clocks and electrical OPEN; the whole
+sign-off has not been run again with them. CI (`bash .ci/run` in a clean
+clone with an empty HOME) passed at commit 7a88b2d.
 
 The top misses, each in `signoff/pending` with its figure:
 
