@@ -32,7 +32,7 @@ shard sign-off                   19:25-19:54  SIGNOFF PASS
 repair stage                     19:25-19:57  0 violations left
 top final, GDS and views         19:57-20:08  hold +7.1 ps at FF
 top sign-off (-j 8, --record)    20:08-21:10  SIGNOFF FAIL, see below
-own checks (second lane)         20:08-       see Own checks
+own checks (second lane)         20:08-21:50  see Own checks
 ===============================  ===========  ==============================
 
 Repair stage
@@ -138,6 +138,11 @@ check read +0.3 ps of setup at SS.
 Not done, and next
 ==================
 
+- make signoff ended at 21:50 with exit status 1, on the two failed steps
+  (signoff-top and flat-timing). Every fault target failed its damaged
+  inputs as it must (clock-gating-fault, scan-shift-top-fault,
+  flat-timing-fault, design-share-fault, power-ratio-fault and
+  ir-drop-fault).
 - The pending rows were brought to run 21's figures, with the hold row
   removed, and checked with ``signoff run --only
   slack,clocks,electrical`` on run 21's build: slack PASS, clocks and
