@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl   Slew and timing repair of the routed top
+# eco.tcl   Timing repair of the routed top
 # ---------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -32,8 +32,9 @@ global_route -start_incremental -allow_congestion
 # On run 17's top the design repair here added 35 buffers to
 # u_control_registers and slew pins at SS rose from 37 to 82. Setup is
 # therefore repaired by sizing alone, which keeps every wire and its
-# extraction, and design repair is left to global route. Hold buffers split
-# only the endpoint's net, next to the endpoint.
+# extraction, and design repair is left to global route. Hold repair's
+# delay cells split nets too, so its margin covers the difference that
+# this leaves (hubnerite_dir.mk).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -20,9 +20,10 @@ set ::clock_tree_built 1
 # that the long-wire repair added after the rule had none and agreed with
 # their estimate. Branches behind rule nets came out up to 68 ps earlier at
 # FF than on global route's parasitics, those behind the repair's nets 14 ps,
-# and the registers on the second kind missed hold by up to 39.1 ps. With
-# the rule taken off every clock net, the routed tree is the one that was
-# balanced and repaired.
+# and the registers on the second kind missed hold by up to 39.1 ps. The
+# rule is taken off every clock net, so that all of them route at the
+# spacing that the estimates assume (run 20: hold at FF -12.3 ps routed,
+# against -39.1 ps in run 19, before the repair stage).
 set ruled 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {

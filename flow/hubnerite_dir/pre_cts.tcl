@@ -187,8 +187,9 @@ puts "pre_cts: $moved shard pin gates placed at their shards' clock pins, with $
 # Clock wires
 # ---------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um and 0.145 fF/um. Run 19's
-# routed clock nets lay 23% on M2, 23% on M3, 29% on M4 and 20% on M5, and
-# extraction gave 23.6 ohm/um and 0.187 fF/um over that mix on nets at the
-# default spacing. layer_rc_fit.tcl carries that value for the tree, where
-# runs 15 to 19 took M5's (19.3 ohm/um, 0.172 fF/um).
+# routed clock nets lay 23% on M2, 23% on M3, 29% on M4 and 20% on M5.
+# layer_rc_fit.tcl gives the tree the per-layer values fitted on the signal
+# nets, averaged over that mix (23.6 ohm/um, 0.187 fF/um), where runs 15 to
+# 19 took M5's (19.3 ohm/um, 0.172 fF/um). Clock nets themselves extract
+# lower: run 20 read them at 1/1.22 of global route's estimate.
 source $::env(TOP_FLOW_DIR)/layer_rc_fit.tcl

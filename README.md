@@ -148,6 +148,7 @@ is the project's sign-off.
 | `make clock-gating`, `make clock-gating-fault` | the first-level clock gates against their enables on the RTL, and the same check on RTL copies with planted gate faults, each of which must fail it |
 | `make flat-timing`, `make design-share`, `make power-ratio`, `make ir-drop` | flat timing of both levels, the Vt share, utilization and clock tree of each level, the idle and quarter-load power ratios with each level's power and the SRAMs enabled, and the static IR drop at 1.25 times full load; each has a `-fault` target that must see it fail on damaged inputs |
 | `make ir-pictures` | the four drop maps of the last `ir-drop` run to `runs/pictures` |
+| `make layer-rc-fit` | refits `flow/hubnerite_dir/layer_rc_fit.tcl`, the layer values that the top's tree and global route read, from the routed top in `build/` (not part of the build) |
 | `bash .ci/run` | what CI runs |
 
 Build results go to `build/`, which is not committed. Stages rerun when
