@@ -28,7 +28,10 @@ setting is that of commit 8706950: the repair stage on the routed top at
 a 12 ps hold margin, and every stage after it, run with `make signoff` in
 a copy of run 20's build (runs/20_clock_parasitics.rst), where the shard
 and the top up to detailed route were reused by the content of their
-inputs. Neither run is a `make signoff` from an empty build folder. The
+inputs. Neither run is a `make signoff` from an empty build folder.
+Commit 6719849 changed only comments in the tree's and the repair stage's
+scripts, but stages rerun on their inputs' content, so `make` at the head
+rebuilds the top from its clock tree. The
 shard ends `signoff` with SIGNOFF PASS. The top's global route ends with
 no overflow, and detailed route and the repair stage with no violation.
 
