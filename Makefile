@@ -58,7 +58,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS  := build/signoff_steps
 SIGNOFF_OWN   := four-state clock-gating scan-shift-shard scan-shift-top flat-timing design-share power-ratio \
                  ir-drop clock-gating-fault scan-shift-top-fault flat-timing-fault design-share-fault \
-                 power-ratio-fault ir-drop-fault
+                 power-ratio-fault ir-drop-fault check-floorplan-top-final check-floorplan-top-final-fault
 
 signoff:
 	@status=0; \

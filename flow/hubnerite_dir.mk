@@ -27,7 +27,7 @@ SHARD_VIEW_FILES = $(addprefix $(SHARD_VIEWS)/hubnerite_shard,.lef _slow.lib _fa
 TOP_SETTINGS := NUM_CORES SHARD_VIEWS
 
 .PHONY: shard-views-top synth-top floorplan-top place-top scan-top cts-top route-top final-top views-top signoff-top early-top check-floorplan-top check-floorplan-shard \
-        check-floorplan-faults layer-rc-fit
+        check-floorplan-faults check-floorplan-top-final check-floorplan-top-final-fault layer-rc-fit
 
 # ---------------------------------------------------------------------------
 # Helpers
@@ -344,6 +344,11 @@ check-floorplan-top:
 	$(OPENROAD) -python -no_splash -no_init scripts/check_floorplan.py --level top \
 	    --database $(TOP_PLACED) --config $(TOP_CONFIG) --plan $(TOP_PLAN)/outline.json
 
+# The routed top after its clock tree, routing and repair stage
+check-floorplan-top-final:
+	$(OPENROAD) -python -no_splash -no_init scripts/check_floorplan.py --level top \
+	    --database $(TOP_RESULTS)/6_final.odb --config $(TOP_CONFIG) --plan $(TOP_PLAN)/outline.json
+
 check-floorplan-shard:
 	$(OPENROAD) -python -no_splash -no_init scripts/check_floorplan.py --level shard \
 	    --database build/hubnerite_shard/results/asap7/hubnerite_shard/base/3_place.odb \
@@ -355,6 +360,13 @@ check-floorplan-faults:
 	    --top $(TOP_PLACED) --plan $(TOP_PLAN)/outline.json \
 	    --shard build/hubnerite_shard/results/asap7/hubnerite_shard/base/3_place.odb \
 	    --work build/check_floorplan
+
+# The same damage to the routed top
+check-floorplan-top-final-fault:
+	$(OPENROAD) -python -no_splash -no_init tests/cases/check_floorplan/faults.py \
+	    --top $(TOP_RESULTS)/6_final.odb --plan $(TOP_PLAN)/outline.json \
+	    --shard build/hubnerite_shard/results/asap7/hubnerite_shard/base/3_place.odb \
+	    --work build/check_floorplan_final
 
 # ---------------------------------------------------------------------------
 # Layer resistance and capacitance fitted to a routed top

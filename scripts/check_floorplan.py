@@ -157,6 +157,17 @@ def layer_number(name):
     return int(name[1:])
 
 
+def wire_shapes(wire):
+    # Segments and vias of a routed net
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            yield shape.shape
+
+
 def pin_box(block, bterm):
     boxes = []
     for bpin in bterm.getBPins():
@@ -508,16 +519,22 @@ def check_top(block, report, settings, plan):
     for net in block.getNets():
         for swire in net.getSWires():
             grid += sum(1 for box in swire.getWires() if overlaps(box_um(block, box), inner))
-    wires = 0
+    wires = []
     for net in block.getNets():
         wire = net.getWire()
         if wire is None:
             continue
         box = wire.getBBox()
-        if box is not None and overlaps(box_um(block, box), inner):
-            wires += 1
-    report.check(not cells and not rows and not grid and not wires, "crypto quarter empty",
-                 f"{len(cells)} cells, {len(rows)} rows, {grid} grid shapes, {wires} routed nets inside")
+        if box is None or not overlaps(box_um(block, box), inner):
+            continue
+        if any(overlaps(box_um(block, shape.getBox()), inner) for shape in wire_shapes(wire)):
+            wires.append(net.getName())
+    pins = [bterm.getName() for bterm in block.getBTerms()
+            if any(overlaps(box_um(block, shape), inner) for bpin in bterm.getBPins() for shape in bpin.getBoxes())]
+    report.check(not cells and not rows and not grid and not wires and not pins, "crypto quarter empty",
+                 f"{len(cells)} cells, {len(rows)} rows, {grid} grid shapes, {len(wires)} routed nets, "
+                 f"{len(pins)} pins inside" + (f", first net {wires[0]}" if wires else "") +
+                 (f", first pin {pins[0]}" if pins else ""))
 
     # Port registers under their pins, crossbars, queues and counters at the
     # centre

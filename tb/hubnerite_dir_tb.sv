@@ -747,7 +747,7 @@ module hubnerite_dir_tb;
     $display("NOTE test=%s core_clk %0.3f ns seed %0d", test_name, core_period_ns, seed);
 
     case (test_name)
-      "collisions", "ecc", "queues", "locks": watchdog_cycles = 150000;
+      "collisions", "ecc", "queues", "locks", "reset_core": watchdog_cycles = 150000;
       default:                       watchdog_cycles = 60000;
     endcase
     start_block();

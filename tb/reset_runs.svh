@@ -42,6 +42,82 @@
     released_at = $realtime;
   endtask
 
+  // A register access with the core reset asserted k core_clk cycles after
+  // csr_req rises, for every k up to two cycles past the undisturbed csr_ack.
+  // An access acknowledged before the reset is complete, and its write is
+  // then cleared by the reset. Any other gets csr_ack after the release, and
+  // its write then acts on the reset registers.
+  task automatic sweep_access_over_core_reset(bit write);
+    longint  request_edge;
+    longint  ack_edge;
+    int      latency;
+    realtime asserted_at;
+    realtime released_at;
+    realtime ack_rise;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [15:0] address;
+    bit          done;
+
+    address = write ? REG_SCRATCH : REG_IDENTITY;
+
+    // Undisturbed access
+    fork
+      u_registers.access(write, address, 32'h0BAD_F00D, value, done);
+      begin
+        wait (csr_req);
+        request_edge = edge_count;
+        @(posedge csr_ack);
+        ack_edge = edge_count;
+      end
+    join
+    latency = int'(ack_edge - request_edge);
+    if (latency < 8 || latency > 200)
+      bench_fail($sformatf("register access took %0d core_clk cycles", latency));
+
+    for (int k = 0; k <= latency + 2; k++) begin
+      written     = 32'h5C00_0000 | (k << 4) | 32'h1;
+      ack_rise    = 0;
+      asserted_at = 0;
+      released_at = 0;
+      fork
+        u_registers.access(write, address, written, value, done);
+        begin
+          @(posedge csr_ack);
+          ack_rise = $realtime;
+        end
+        begin
+          wait (csr_req);
+          repeat (k) @(negedge core_clk);
+          #(core_period_ns * 0.37);
+          assert_core_reset();
+          asserted_at = $realtime;
+          repeat (16) @(negedge core_clk);
+          release_core_reset();
+          released_at = $realtime;
+        end
+      join
+      if (!done) begin
+        bench_fail($sformatf("reset at cycle %0d: access to %04h not completed", k, address));
+        continue;
+      end
+      if (ack_rise >= asserted_at && ack_rise <= released_at)
+        bench_fail($sformatf("reset at cycle %0d: csr_ack during the core reset", k));
+      if (!write && value !== IDENTITY_VALUE)
+        bench_fail($sformatf("reset at cycle %0d: IDENTITY read %08h", k, value));
+      wait_initialized();
+      if (write) begin
+        logic [31:0] expected;
+        expected = ack_rise < asserted_at ? 32'h0 : written;
+        read_register(REG_SCRATCH, value);
+        if (value !== expected)
+          bench_fail($sformatf("reset at cycle %0d (%s): SCRATCH reads %08h, expected %08h", k,
+                               ack_rise < asserted_at ? "acknowledged before it" : "acknowledged after it",
+                               value, expected));
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     int          lookups[SHARDS];
     realtime     released_at;
@@ -123,6 +199,10 @@
         bench_fail($sformatf("shard %0d not initialized after an idle reset", s));
     end
     release_everything();
+
+    // Register accesses over a core reset, at every cycle of the access
+    sweep_access_over_core_reset(0);
+    sweep_access_over_core_reset(1);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -39,6 +39,7 @@ module hubnerite_dir
     logic [7:0] shard_rst_n;
     logic [7:0] shard_pin_rst_n;
     logic       register_rst_n;
+    logic       register_core_rst_n;
     logic [7:0] shard_clock;
     logic [7:0] shard_pin_clock;
     logic [7:0] shard_send;
@@ -57,7 +58,8 @@ module hubnerite_dir
         .port_rst_n     (port_rst_n),
         .shard_rst_n    (shard_rst_n),
         .shard_pin_rst_n(shard_pin_rst_n),
-        .register_rst_n (register_rst_n)
+        .register_rst_n (register_rst_n),
+        .register_core_rst_n(register_core_rst_n)
     );
 
     clock_control u_clock_control (
@@ -195,6 +197,7 @@ module hubnerite_dir
     register_port u_register_port (
         .reg_clk       (reg_clk),
         .rst_n         (register_rst_n),
+        .core_rst_n    (register_core_rst_n),
         .csr_req       (csr_req),
         .csr_write     (csr_write),
         .csr_addr      (csr_addr),
@@ -213,6 +216,7 @@ module hubnerite_dir
         .reg_clk                  (reg_clk),
         .core_clk                 (core_clk),
         .core_rst_n               (hub_rst_n),
+        .register_core_rst_n      (register_core_rst_n),
         .request                  (request),
         .request_write            (request_write),
         .request_addr             (request_addr),

@@ -5,6 +5,7 @@
 module register_port (
     input  logic        reg_clk,
     input  logic        rst_n,
+    input  logic        core_rst_n,
 
     input  logic        csr_req,
     input  logic        csr_write,
@@ -39,7 +40,7 @@ module register_port (
     // They reload in every state but REQUEST, so the old access, which the
     // initiator still drives in the cycle of csr_ack, has been replaced by
     // the time the handshake returns to IDLE.
-    assign start = state == IDLE && requested && !acknowledge;
+    assign start = state == IDLE && requested && !acknowledge && core_rst_n;
 
     always_ff @(posedge reg_clk) begin
         if (!rst_n) begin
@@ -58,6 +59,9 @@ module register_port (
     // -----------------------------------------------------------------------
     // Four-phase handshake
     // -----------------------------------------------------------------------
+    // A core reset drops the request of an access that has no csr_ack yet.
+    // The initiator still holds csr_req, so the access starts again once the
+    // core side is out of reset, and a write acts on the reset registers.
     always_ff @(posedge reg_clk) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -74,7 +78,10 @@ module register_port (
                     end
                 end
                 REQUEST: begin
-                    if (acknowledge) begin
+                    if (!core_rst_n) begin
+                        state   <= IDLE;
+                        request <= 1'b0;
+                    end else if (acknowledge) begin
                         state     <= RELEASE;
                         request   <= 1'b0;
                         csr_ack   <= 1'b1;

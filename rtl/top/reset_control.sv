@@ -12,7 +12,8 @@ module reset_control (
     output logic [7:0] port_rst_n,
     output logic [7:0] shard_rst_n,
     output logic [7:0] shard_pin_rst_n,
-    output logic       register_rst_n
+    output logic       register_rst_n,
+    output logic       register_core_rst_n
 );
 
     // -----------------------------------------------------------------------
@@ -62,6 +63,17 @@ module reset_control (
         .clear_n  (reg_rst_n),
         .data_in  (1'b1),
         .data_out (register_rst_n)
+    );
+
+    // The core reset as the register port sees it. It falls with core_rst_n,
+    // before the hub's branch clears the core side of the handshake, so the
+    // port never completes an access with data or a write that the reset
+    // is about to clear.
+    sync_cell u_register_core_sync (
+        .clock    (reg_clk),
+        .clear_n  (core_rst_n),
+        .data_in  (1'b1),
+        .data_out (register_core_rst_n)
     );
 
 endmodule

@@ -78,6 +78,33 @@ def cell_in_quarter(block):
             return
 
 
+def wire_in_quarter(block):
+    # A routed M7 segment of a new net inside the quarter
+    die = block.getDieArea()
+    net = odb.dbNet_create(block, "fault_quarter_wire")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(block.getDb().getTech().findLayer("M7"), "ROUTED")
+    encoder.addPoint(die.xMax() - 40000, die.yMax() - 20000)
+    encoder.addPoint(die.xMax() - 10000, die.yMax() - 20000)
+    encoder.end()
+
+
+def pin_in_quarter(block):
+    # A test pin moved onto the north edge above the quarter
+    bterm = block.findBTerm("test_mode")
+    die = block.getDieArea()
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            layer = shape.getTechLayer()
+            width = shape.xMax() - shape.xMin()
+            height = shape.yMax() - shape.yMin()
+            odb.dbBox_destroy(shape)
+            odb.dbBox_create(bpin, layer, die.xMax() - 40000, die.yMax() - height,
+                             die.xMax() - 40000 + width, die.yMax())
+
+
 def open_quarter_layer(block):
     for obstruction in list(block.getObstructions()):
         box = obstruction.getBBox()
@@ -145,6 +172,8 @@ def top_faults(plan):
         ("pipeline_pin_moved", move_pipeline_pin, "pipeline pins south in pipeline order"),
         ("register_pin_north", move_register_pin, "register port on the west edge beside the hub"),
         ("cell_in_quarter", cell_in_quarter, "crypto quarter empty"),
+        ("wire_in_quarter", wire_in_quarter, "crypto quarter empty"),
+        ("pin_in_quarter", pin_in_quarter, "crypto quarter empty"),
         ("quarter_open_on_m8", open_quarter_layer, "crypto quarter closed"),
         ("queues_under_pins", queues_under_pins(plan), "hub units in their boxes"),
         ("plain_flop", plain_flop, "scan flops"),
