@@ -355,12 +355,19 @@ paths a group from now on.
 8. Obligations of the Pipelines and the Register Initiator
 ===========================================================
 
-The block's behaviour holds only while its neighbours keep the rules of
-the interface specification. The pipelines must keep the channel and credit
+The block's behaviour holds only while its neighbours keep the rules of the
+interface specification. The pipelines must keep the channel and credit
 rules of section 3, including when they hand out their response credits
-after a reset (section 3.3), and the obligations of section 6. The
-register initiator must keep the access protocol of section 8.1 and drop
-csr_req while reg_rst_n is low (section 9.2).
+after a reset (section 3.3), and the obligations of section 6. After a core
+reset each pipeline must be out of reset and counting request credits when
+the first credit pulses are driven, at the fifth core_clk edge after
+core_rst_n rises (section 3.3). The block sends each pulse once, so a
+pipeline that leaves reset later holds fewer credits until the next core
+reset. The register initiator must keep the access protocol of section 8.1
+and drop csr_req while reg_rst_n is low (section 9.2). Before it writes
+CLEAR_WAY, software must have every pipeline write back and drop its lines
+of that shard and set, because the owner of the line lost with the FAILED
+way still caches it (section 8.3).
 
 9. Open Items
 =============

@@ -119,8 +119,11 @@ one-cycle pulse on the class's bit of pipe_req_credit when it frees the
 slot.
 
 Class 0 holds new requests (ACQUIRE, RELEASE, WRITEBACK). Class 1 holds
-recall acknowledgements (ACK_CLEAN, ACK_DIRTY, ACK_ABSENT). Class 1 never
-waits behind class 0 in the block, and a class 1 message is always
+recall acknowledgements (ACK_CLEAN, ACK_DIRTY, ACK_ABSENT). Class 1 goes
+ahead of class 0 in the block, except that a class 1 message waits while a
+lookup of its set is in flight or is held for its ECC replay or retry
+(design specification, sections 3.3 and 5). Later class 0 messages of
+other sets can then be decided first. A class 1 message is always
 accepted and processed.
 
 3.2 Response channel
@@ -129,8 +132,9 @@ accepted and processed.
 The block sends a response by driving pipe_rsp_valid high for one cycle
 with pipe_rsp_data. It does so only while it holds a response credit of
 that pipeline, and uses one. The pipeline returns a credit by a one-cycle
-pulse on pipe_rsp_credit when it frees a slot of its response buffer. The
-block's counter holds up to 15 credits.
+pulse on pipe_rsp_credit when it frees a slot of its response buffer.
+pipe_rsp_credit may be high in consecutive cycles, and each cycle in which
+it is high returns one credit. The block's counter holds up to 15 credits.
 
 3.3 Credits after reset
 -----------------------
@@ -146,11 +150,17 @@ request, class 1             4            block, handed out after reset
 response                     1 to 15      pipeline, handed out after reset
 ===========================  ===========  ===================================
 
-After core_rst_n is released, the block pulses each class bit of each
-pipe_req_credit four times, within 64 cycles of the release, besides the
-pulses that return credits. A pipeline holds no credits until then. A
-pipeline hands out its response credits only after it has received its
-first request credit after the reset, which shows that the port is up.
+After core_rst_n rises, the block hands out its request credits by pulses
+on each class bit of each pipe_req_credit, one per cycle. The first pulses
+are driven at the fifth core_clk edge after the rise, or the sixth when the
+rise falls close to an edge. These pulses come besides the pulses that
+return credits, and a pipeline holds no credits until then. Pulses of one
+bit may come in consecutive cycles, and each cycle in which the bit is high
+gives one credit. The block sends each credit pulse once, so a pipeline
+that leaves reset after the first pulses holds fewer credits until the next
+core reset. A pipeline hands out its response credits only after it has
+received its first request credit after the reset, which shows that the
+port is up.
 
 4. Messages
 ===========
@@ -159,7 +169,9 @@ first request credit after the reset, which shows that the port is up.
 ------------------
 
 Requests and responses are 64-bit messages. Their fields are listed in the
-following table. Bits not listed are sent as 0 and ignored on receipt.
+following table. Bits not listed are sent as 0 and ignored on receipt. In
+a response, a field that its opcode does not use (owner, evict, stale,
+code) is 0.
 
 ==========  ========  =======================================================
 Bits        Field     Use
@@ -213,9 +225,9 @@ Opcode    Name          Class  Meaning
 0xF       ERROR         rsp    the request failed (section 4.4)
 ========  ============  =====  ==============================================
 
-GRANT, RELEASE_ACK and ERROR echo the request's id and line. An ERROR
-that answers a class 1 message echoes that message's id. An unknown opcode
-in either class, or an opcode sent in the other class, gets ERROR
+GRANT, RELEASE_ACK and ERROR echo the request's id and line. An ERROR that
+answers a class 1 message echoes that message's id and line. An unknown
+opcode in either class, or an opcode sent in the other class, gets ERROR
 BAD_OPCODE. A GRANT that follows a recall echoes the id of the ACQUIRE that
 caused it. RECALL has id 0.
 
@@ -286,14 +298,14 @@ acknowledgement has already come, because the way has lost that line
 cleared way, since its acknowledgement writes the line there, and no
 install may take that way before then.
 
-The victim is the first way in state OWNED and not locked, counting
-upwards from a per-shard pointer and round from way 7 to way 0. The
-pointer is 0 after a core reset and moves to the way after the victim. A
-class 0 message that matches no entry, or a released message, is held
+The victim is the first way in state OWNED and not locked, counting upwards
+from a per-shard pointer and round from way 7 to way 0. The pointer is 0
+after a core reset and moves to the way after the victim. An ACQUIRE,
+RELEASE or WRITEBACK that matches no entry, or a released message, is held
 while entries other than its own lock all eight ways of its set. Class 1
-messages pass it. The lock of a released message's entry covers only a
-way that holds the message's line or has FAILED, and therefore does not
-stand between a miss and a free way or a victim.
+messages pass it. The lock of a released message's entry covers only a way
+that holds the message's line or has FAILED, and therefore does not stand
+between a miss and a free way or a victim.
 
 5.3 Recalls and wait queues
 ---------------------------
@@ -303,14 +315,15 @@ acknowledgement. The entry matches the recalled line and, for an eviction,
 also the line being installed. Each arriving message is matched against
 all entries.
 
-A class 0 message that matches an entry waits. The waiting messages of
-one line are decided one at a time, in arrival order, after the entry's
-acknowledgement, each as in section 5.2, and a new message for the line
-always waits behind them. The entry keeps matching a line while any
-message for that line waits. A waiting message that needs a recall itself
-takes over the same entry. A waiting message that would be held (section
-5.2) stays first in line and is tried again after the next completion.
-Waiting messages pass a held class 0 message, as class 1 messages do.
+A class 0 message that matches an entry waits, whatever its opcode. The
+waiting messages of one line are decided one at a time, in arrival order,
+after the entry's acknowledgement, each as in section 5.2, and one with a
+bad opcode then gets ERROR BAD_OPCODE. A new message for the line always
+waits behind them. The entry keeps matching a line while any message for
+that line waits. A waiting message that needs a recall itself takes over
+the same entry. A waiting message that would be held (section 5.2) stays
+first in line and is tried again after the next completion. Waiting
+messages pass a held class 0 message, as class 1 messages do.
 
 A class 0 message for the victim line of an eviction in flight is held at
 the head of its shard's class 0 queue until the eviction completes, and
@@ -324,11 +337,14 @@ and the requester gets its GRANT. A class 1 message that matches no such
 entry gets ERROR UNEXPECTED_ACK and changes nothing.
 
 Each shard has TRANSACTION_ENTRIES (16) table entries and as many
-wait-queue slots. A class 0 message that matches no entry is held while
-every entry is in use or may be taken by a lookup already in flight,
-whatever its opcode. One that would join a queue is held while no slot is
-free. A held message takes no wait-queue slot. Class 1 messages are never
-held.
+wait-queue slots. An ACQUIRE, RELEASE or WRITEBACK that matches no entry
+is held while every entry is in use or may be taken by a lookup already in
+flight. A class 0 message with a bad opcode that matches no entry needs no
+entry and is answered with ERROR BAD_OPCODE at once, also while every
+entry is in use or entries lock all eight ways of its set. It still waits
+behind a held message ahead of it in its shard's class 0 queue. A message
+that would join a queue is held while no slot is free. A held message
+takes no wait-queue slot. Class 1 messages are never held.
 
 5.4 Collisions and ordering
 ---------------------------
@@ -356,7 +372,10 @@ ACQUIRE by Q of the line being installed   waits, and is decided after the
 by an eviction for P                       install, so it recalls L from P
 completion and a class 0 message for L     the completion goes first, and the
 in the same cycle                          message is then matched again
-class 0 and class 1 at one shard           class 1 first
+class 0 and class 1 at one shard           class 1 first, except while a
+                                           lookup of the class 1 message's
+                                           set is in flight or held
+                                           (section 3.1)
 messages of one class from several         round robin per shard
 pipelines
 responses of one shard to one pipeline     in the order they were decided
@@ -374,13 +393,14 @@ c[5] is the XOR of all 26 data bits and c[4:0]. Word bits [31:26] hold
 c[5:0]. The all-zero word is a valid INVALID entry.
 
 A read with a single-bit error in a way is corrected. The corrected word is
-written back, and the message is decided from it. A second single-bit error
-at the same set and way, with no good read there in between, is logged as
-a hard error. A read with a double-bit error rewrites that way as FAILED
-with good check bits, and the message is decided from the other seven
-ways. A FAILED way holds no line until the register port clears it.
-CLEAR_WAY makes it a free way, and it takes a new line only once no entry
-locks it (section 5.2).
+written back, and the message is decided from it. A single-bit error at the
+set and way of the last correction (the lowest corrected way when one read
+corrects several), with no good read of that way in between, is logged as a
+hard error. A read with a double-bit error rewrites that way as FAILED with
+good check bits, and the message is decided from the other seven ways. A
+FAILED way holds no line until the register port clears it. CLEAR_WAY makes
+it a free way, and it takes a new line only once no entry locks it (section
+5.2).
 
 6. Pipeline obligations
 =======================
@@ -405,6 +425,8 @@ No  Rule
 6   Cache a line only between its GRANT and its RECALL or its RELEASE or
     WRITEBACK.
 7   Reset its channel state and drop every cached line with core_rst_n.
+8   Leave reset, and count request credits, in time for the first credit
+    pulses after core_rst_n rises (section 3.3).
 ==  =========================================================================
 
 A pipeline may send any number of messages for one line, and several for
@@ -459,7 +481,7 @@ s + 0x6   ERROR_LOG          RO    last error: [31] valid, [30:29] kind (1
 s + 0x7   INJECT             RW    [31] armed, [30] persistent, [21] double,
                                    [20:16] second bit, [15:11] first bit,
                                    [10:8] way, [7:0] set
-s + 0x8   CLEAR_WAY          WO    [10:8] way, [7:0] set
+s + 0x8   CLEAR_WAY          WO    [10:8] way, [7:0] set, reads 0
 s + 0x9   SHARD_STATUS       RO    [0] initialized, [13:8] table entries in
                                    use, [21:16] wait slots in use
 ========  =================  ====  ===========================================
@@ -469,21 +491,37 @@ it is decided from the directory. A message whose read found an error
 therefore counts at its replay, and ERROR BAD_OPCODE and CLEAR_WAY are not
 counted.
 A hard error also counts in CORRECTED_COUNT. ERROR_LOG holds the lowest
-way of the last read that found an error. Reading ERROR_LOG clears its
-valid bit. SCRATCH and CONTROL reset to 0, and unused register bits read
-0.
+way of the last read that found an error. When that read holds a hard
+error, ERROR_LOG holds the hard error's way with kind 3, whatever a lower
+way holds. Reading ERROR_LOG clears its valid bit. ERROR_LOG, INJECT,
+SCRATCH and CONTROL reset to 0, and unused register bits read 0.
 
 8.3 Error injection and clearing
 --------------------------------
 
 While INJECT is armed, the next SRAM write to its set and way has the first
-bit, and with double set also the second bit, inverted. A one-shot
-injection then disarms. A persistent one stays armed and inverts the same
-bits on every later write there, correction write-backs included, which
-acts as a stuck bit. Writing 0 disarms it.
+bit, and with double set also the second bit, inverted. A second bit equal
+to the first is inverted once. A one-shot injection then disarms. A
+persistent one stays armed and inverts the same bits on every later write
+there, correction write-backs included, which acts as a stuck bit. Writing
+0 disarms it.
+
+Only the following write a way, and so fire an armed injection: an
+install, a RELEASE or WRITEBACK that hits its sender, a completion, the
+write-back of a corrected way, the FAILED rewrite after a double-bit
+error, a CLEAR_WAY of a FAILED way and the initialization sweep. An
+ACQUIRE hit of the owner, a recall or eviction decision, a stale
+RELEASE_ACK and an ERROR write nothing.
 
 A write to CLEAR_WAY rewrites that way as INVALID if it is FAILED, and
 does nothing otherwise. It is ordered with the messages to its set.
+
+The owner of the line lost with a FAILED way is unknown and still caches
+the line. Once CLEAR_WAY frees the way, the next ACQUIRE of that line is
+granted, and two pipelines would then hold it. Before a CLEAR_WAY,
+software must therefore have every pipeline write back and drop its lines
+of that shard and set (section 4.2). A RELEASE or WRITEBACK of the lost
+line gets ERROR LINE_LOST, and the line is dropped all the same.
 
 9. Resets
 =========
@@ -500,8 +538,10 @@ about 260 cycles, while messages already wait in its queues. The request
 credits are handed out as section 3.3 says, and a request sent with the
 first credit is processed normally.
 
-A register access in flight during a core reset is not lost. Its csr_ack
-follows after the release, and a write then acts on the reset registers.
+A register access in flight during a core reset is not lost. It is
+performed again after the release and acknowledged then. A read returns
+the value after the reset (the reset value, or what the initialization
+leaves), and a write acts on the reset registers.
 A core reset does not reset the reg_clk logic.
 
 9.2 Register port reset

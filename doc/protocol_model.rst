@@ -133,10 +133,13 @@ and the models use the RTL's rules for them.
    FAILED way INVALID drops the lock of every entry on that way that is no
    longer recalling. A recalling entry keeps its lock, because its
    completion writes the way (pipeline model).
-4. A class 0 message that matches no entry is held at Issue while the
-   entries in use plus the lookups in flight that may allocate one reach
-   the table size, and while locks hold every way of its set. The check
-   applies whatever the opcode.
+4. An ACQUIRE, RELEASE or WRITEBACK that matches no entry is held at
+   Issue while the entries in use plus the lookups in flight that may
+   allocate one reach the table size, and while locks hold every way of
+   its set. A class 0 message with a bad opcode needs no entry. When it
+   matches no entry it is answered with ERROR BAD_OPCODE at once, also
+   while either condition holds, and when it matches one it waits in that
+   line's queue. The models send no bad opcode.
 5. A replay is held at the head of its queue while other entries lock all
    ways of its set. Another entry's replay is staged in its place so that
    the locking entries can drain. The victim choice counts all locks,

@@ -31,9 +31,10 @@ set-associative with a bounded number of outstanding requests. A central
 engine generates the invalidation messages, and conflicting requests are
 detected and serialized. The directory state carries a SEC-DED code. As in
 the RAS section of "Tukwila – a Quad-Core Intel Itanium Processor", a
-correctable error is repaired by writing good data and check bits back,
-and an entry that keeps failing is mapped out, as that processor does for
-its directory cache.
+correctable error is repaired by writing good data and check bits back.
+Only a way with a double-bit error is taken out of use, as FAILED until a
+CLEAR_WAY. A single-bit error that recurs is logged as a hard error, and
+its way stays in use and is corrected on every read.
 
 The main figures of the block are listed in the following table.
 
@@ -420,14 +421,16 @@ it holds a response credit. Its counter resets to 2, the depth of the
 shard's response buffer at the top, and each rsp_credit pulse returns one.
 
 busy is a flop that resets to 1. It is high during initialization, while
-any queue, pipeline stage, held replay, retry, staged replay or DRAINING
-entry with waiters, pending CLEAR_WAY, pending credit pulse or output entry
-holds something, while a register access is in progress, and while the
-response credit counter is below 2. It also rises with req_valid,
+any class queue, pipeline stage, held replay, retry, staged replay or
+DRAINING entry with waiters, pending CLEAR_WAY, pending credit pulse or
+output entry holds something, while a register access is in progress, and
+while the response credit counter is below 2. It also rises with req_valid,
 rsp_credit and csr_req, so that it is high in the first cycle in which the
 shard holds their work. Table entries that only wait for an acknowledgement
 do not hold busy, because the top opens the shard's clock when the
-acknowledgement arrives.
+acknowledgement arrives. Messages linked into the wait queue of an entry in
+recall do not hold busy either, because none of them is replayed before the
+acknowledgement.
 
 5. Error Correction
 ===================
@@ -500,13 +503,14 @@ top registers. The bus carries one csr_req per shard, and csr_write,
 csr_addr[3:0] and csr_wdata common to all shards, all from flops, with
 csr_req high for one cycle.
 
-A shard answers with a one-cycle csr_ack, and csr_rdata with it, two edges
-after csr_req. A CLEAR_WAY write is acknowledged in the cycle after the
-clear issues into the pipeline. control_registers ORs the read data of the
-answering shards and completes the access when all addressed shards have
-answered. A STATUS read addresses SHARD_STATUS in all eight shards at once
-and collects bit 0 of each. The shard's clock gate is enabled while an
-access for it is on the bus or awaited (section 8.2).
+A shard answers with a one-cycle csr_ack, and csr_rdata with it. csr_ack
+rises at the second edge after the edge at which csr_req rises. A CLEAR_WAY
+write is acknowledged in the cycle after the clear issues into the
+pipeline. control_registers ORs the read data of the answering shards and
+completes the access when all addressed shards have answered. A STATUS read
+addresses SHARD_STATUS in all eight shards at once and collects bit 0 of
+each. The shard's clock gate is enabled while an access for it is on the
+bus or awaited (section 8.2).
 
 8. Clocking and Clock Gating
 ============================
