@@ -73,6 +73,8 @@
       if (pipe[owner].recalls - owner_recalls != TRANSACTION_ENTRIES)
         bench_fail($sformatf("deep queues: %0d recalls in flight, expected %0d",
                              pipe[owner].recalls - owner_recalls, TRANSACTION_ENTRIES));
+      bad_opcode_now((shard + 5) % PIPELINES, make_line(fresh_tag(), shard, 200 + half),
+                     "deep queues, every entry in use");
 
       // Waiters fill every wait slot. In the second half the second waiter
       // takes the lines in falling order. Each queue's two slots are then
@@ -83,6 +85,8 @@
       end
       cycles(150);
       expect_shard_usage(shard, TRANSACTION_ENTRIES, TRANSACTION_ENTRIES, "deep queues");
+      bad_opcode_now((shard + 5) % PIPELINES, make_line(fresh_tag(), shard, 200 + half),
+                     "deep queues, every entry and wait slot in use");
 
       pipe[owner].hold_acks = 0;
       wait_quiet(8000);
@@ -219,6 +223,7 @@
       end
       expect_shard_usage(shard, WAYS, -1, $sformatf("locks layout %0d", layout));
 
+      bad_opcode_now(prober, make_line(fresh_tag(), shard, set), $sformatf("locks layout %0d", layout));
       ninth = acquire(prober, make_line(fresh_tag(), shard, set));
       cycles(100);
       if (!pipe[prober].pending[ninth])
@@ -345,9 +350,134 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Bad opcodes behind a recall
+  // ---------------------------------------------------------------------------
+  // A bad opcode for an address with no entry is answered at once, whatever
+  // the table and the locks of its set hold.
+  task automatic bad_opcode_now(int p, logic [31:0] line, string what);
+    int id = send_raw(p, 4'h6, 0, line, CODE_BAD_OPCODE);
+    wait_answer(p, id, 200);
+    if (!pipe[p].pending[id] && pipe[p].response_edge[id] - pipe[p].pending_edge[id] > 12)
+      bench_fail($sformatf("%s: bad opcode for %08h with no entry answered after %0d cycles", what, line,
+                           pipe[p].response_edge[id] - pipe[p].pending_edge[id]));
+  endtask
+
+  // Pipeline 0 is granted the line and holds its ACK_DIRTY to the RECALL that
+  // pipeline 3's ACQUIRE causes. Pipeline 3's bad opcode for the line must
+  // wait behind that ACQUIRE and be answered after its GRANT, and a follower's
+  // ACQUIRE behind it must then recall the line from pipeline 3. A bad opcode
+  // for another line of the set is answered at once. LOOKUP_COUNT counts
+  // the ACQUIREs alone.
+  task automatic queue_bad_opcode(logic [31:0] line, logic [3:0] opcode, bit follower);
+    int          owner       = 0;
+    int          requester   = 3;
+    int          latecomer   = 5;
+    int          bystander   = 6;
+    int          shard       = line_shard(line);
+    logic [31:0] unmatched   = make_line(fresh_tag(), shard, line_set(line));
+    int          dirty_saved = pipe[owner].dirty_percent;
+    string       what        = $sformatf("bad opcode %0h behind a recall of %08h", opcode, line);
+    int          lookups_before;
+    int          lookups_after;
+    longint      start;
+    int          first_id;
+    int          acquire_id;
+    int          bad_id;
+    int          unmatched_id;
+    int          late_id     = 0;
+    logic [63:0] log[$];
+    logic [3:0]  expected_opcode[$];
+    int          expected_id[$];
+
+    wait_quiet();
+    read_counter(shard, SHARD_LOOKUP_COUNT, lookups_before);
+    pipe[owner].dirty_percent = 100;
+    pipe[owner].hold_acks     = 1;
+    pipe[requester].response_log.delete();
+    pipe[requester].log_enable = 1;
+
+    // Messages at cycles 0, 10, 20, 30 and 40, with fixed ids
+    pipe[owner].next_id = 122;
+    first_id = acquire(owner, line);
+    start    = edge_count + 1;
+    pipe[requester].next_id = 143;
+    acquire_id = acquire(requester, line, 10);
+    pipe[requester].next_id = 222;
+    bad_id       = send_raw(requester, opcode, 0, line, CODE_BAD_OPCODE, 20);
+    unmatched_id = send_raw(bystander, opcode, 0, unmatched, CODE_BAD_OPCODE, 30);
+    if (follower)
+      late_id = acquire(latecomer, line, 40);
+
+    // The owner's acknowledgement is sent at cycle 99
+    fork
+      begin
+        while (edge_count < start + 98)
+          cycles(1);
+        pipe[owner].hold_acks = 0;
+      end
+    join_none
+
+    while (edge_count < start + 50)
+      cycles(1);
+    expect_shard_usage(shard, 1, follower ? 2 : 1, what);
+    wait_answer(requester, bad_id, 1000);
+    wait_quiet();
+    pipe[requester].log_enable = 0;
+    pipe[owner].dirty_percent  = dirty_saved;
+
+    $display("NOTE %s: GRANT id %0d at cycle %0d, RECALL at %0d, GRANT id %0d at %0d, ERROR id %0d at %0d, unmatched ERROR at %0d",
+             what, first_id, pipe[owner].response_edge[first_id] - start, pipe[owner].last_recall_edge - start,
+             acquire_id, pipe[requester].response_edge[acquire_id] - start, bad_id,
+             pipe[requester].response_edge[bad_id] - start, pipe[bystander].response_edge[unmatched_id] - start);
+
+    // Pipeline 3 sees its GRANT, then the error, then the follower's RECALL
+    expected_opcode = '{RSP_GRANT, RSP_ERROR};
+    expected_id     = '{acquire_id, bad_id};
+    if (follower) begin
+      expected_opcode.push_back(RSP_RECALL);
+      expected_id.push_back(0);
+    end
+    log = pipe[requester].response_log;
+    if (log.size() != expected_opcode.size())
+      bench_fail($sformatf("%s: pipeline %0d got %0d responses, expected %0d", what, requester, log.size(),
+                           expected_opcode.size()));
+    foreach (log[position])
+      if (position < expected_opcode.size() &&
+          (field_opcode(log[position]) != expected_opcode[position] ||
+           int'(field_id(log[position])) != expected_id[position]))
+        bench_fail($sformatf("%s: response %0d to pipeline %0d is %s, expected %s id %0d", what, position,
+                             requester, describe_response(log[position]),
+                             opcode_name(expected_opcode[position], 1), expected_id[position]));
+    pipe[requester].response_log.delete();
+
+    if (follower && pipe[latecomer].last_response[late_id][63:60] != RSP_GRANT)
+      bench_fail($sformatf("%s: ACQUIRE behind the bad opcode got %s", what,
+                           describe_response(pipe[latecomer].last_response[late_id])));
+    if (pipe[bystander].response_edge[unmatched_id] - pipe[bystander].pending_edge[unmatched_id] > 12)
+      bench_fail($sformatf("%s: bad opcode for %08h with no entry answered after %0d cycles", what, unmatched,
+                           pipe[bystander].response_edge[unmatched_id] - pipe[bystander].pending_edge[unmatched_id]));
+
+    read_counter(shard, SHARD_LOOKUP_COUNT, lookups_after);
+    if (lookups_after - lookups_before != 2 + int'(follower))
+      bench_fail($sformatf("%s: LOOKUP_COUNT moved by %0d, expected %0d", what, lookups_after - lookups_before,
+                           2 + int'(follower)));
+    expect_shard_usage(shard, 0, 0, $sformatf("%s, after the replays", what));
+    release_everything();
+  endtask
+
+  task automatic order_bad_opcodes();
+    logic [3:0] spread[SHARDS] = '{4'h0, 4'h5, 4'h8, 4'hF, 4'h6, 4'hA, 4'h7, 4'h4};
+    for (int opcode = 4; opcode <= 7; opcode++)
+      queue_bad_opcode(32'h5800_00AC, 4'(opcode), 0);
+    for (int shard = 0; shard < SHARDS; shard++)
+      queue_bad_opcode(make_line(fresh_tag(), shard, 20 + shard), spread[shard], 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=queues
   // ---------------------------------------------------------------------------
   task automatic run_queues();
+    order_bad_opcodes();
     for (int shard = 0; shard < SHARDS; shard++) begin
       check_round_robin(shard);
       collide_deep_queues(shard);
