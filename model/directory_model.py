@@ -257,7 +257,11 @@ class Shard:
         tag = line_tag(line)
         set_index = line_set(line)
 
+        # A bad opcode released from a wait queue reads its set like any
+        # replay. Neither kind counts in LOOKUP_COUNT.
         if request.opcode not in CLASS0_OPCODES:
+            if entry is not None:
+                self.read_set(set_index)
             self.respond(request.pipeline, message(ERROR, request.ident, line, code=BAD_OPCODE))
             return True
 
@@ -348,7 +352,7 @@ class Shard:
             request = self.held[0]
             entry = next((candidate for candidate in self.entries if candidate.matches(request.line)),
                          None)
-            if entry is not None and request.opcode in CLASS0_OPCODES:
+            if entry is not None:
                 if self.wait_slots() >= self.entry_limit:
                     return
                 entry.queue.append(request)

@@ -236,6 +236,57 @@ def test_unexpected_acknowledgement_and_bad_opcodes():
     assert responses(system, 6) == [(model.ERROR, 0, 0, 0, model.BAD_OPCODE, line)]
 
 
+def test_bad_opcode_waits_behind_the_recall_of_its_line():
+    system = new_system()
+    shard = system.shards[0]
+    line = 0x580000AC
+    other = model.make_line(0xE00, 0, model.line_set(line))
+    system.send(0, model.ACQUIRE, line, ident=122)
+    settle(system)
+    arrivals = ((3, model.ACQUIRE, line, 143), (3, 0x6, line, 222), (6, 0x6, other, 7),
+                (5, model.ACQUIRE, line, 9))
+    for pipeline, opcode, target, ident in arrivals:
+        system.send(pipeline, opcode, target, message_class=0, ident=ident)
+        shard.arrive(system.arrivals.popleft())
+        system.deliver()
+    held = hold_acknowledgements(system)
+    assert responses(system, 3) == []
+    assert responses(system, 6) == [(model.ERROR, 0, 0, 0, model.BAD_OPCODE, other)]
+    assert shard.wait_slots() == 2
+    system.acknowledgements.extend(held)
+    settle(system)
+    words = system.pipelines[3].responses
+    assert [(word >> 60, (word >> 52) & 0xFF, (word >> 44) & 7) for word in words] == [
+        (model.GRANT, 143, 0), (model.ERROR, 222, model.BAD_OPCODE), (model.RECALL, 0, 0)]
+    assert responses(system, 5)[-1][0] == model.GRANT
+    assert shard.counters[model.LOOKUP_COUNT] == 3
+
+
+def test_bad_opcode_with_no_entry_is_answered_at_a_full_table():
+    system = new_system()
+    shard = system.shards[2]
+    lines = [model.make_line(0xF00 + index, 2, index * 5) for index in range(model.TRANSACTION_ENTRIES)]
+    for line in lines:
+        system.send(1, model.ACQUIRE, line)
+    settle(system)
+    for line in lines:
+        system.send(2, model.ACQUIRE, line)
+    while system.arrivals:
+        shard.arrive(system.arrivals.popleft())
+        system.deliver()
+    held = hold_acknowledgements(system)
+    assert len(shard.entries) == model.TRANSACTION_ENTRIES
+    lookups = shard.counters[model.LOOKUP_COUNT]
+    fresh = model.make_line(0xF80, 2, 5)
+    system.send(4, 0x4, fresh, message_class=0)
+    shard.arrive(system.arrivals.popleft())
+    system.deliver()
+    assert responses(system, 4) == [(model.ERROR, 0, 0, 0, model.BAD_OPCODE, fresh)]
+    assert shard.counters[model.LOOKUP_COUNT] == lookups
+    system.acknowledgements.extend(held)
+    settle(system)
+
+
 # ---------------------------------------------------------------------------
 # Error correction
 # ---------------------------------------------------------------------------

@@ -255,6 +255,7 @@ module lookup_pipeline
     logic clear_ready;
     logic replay_ready;
     logic class0_linked;
+    logic class0_bad;
     logic class0_free;
     logic class0_ready;
     logic class0_link;
@@ -273,14 +274,17 @@ module lookup_pipeline
     assign replay_ready   = staged_valid & write_slot_open & output_room & !set_busy(staged_set) & !staged_blocked;
 
     // A class 0 head for an eviction's victim line waits for the completion,
-    // so that every wait queue holds one line.
+    // so that every wait queue holds one line. A bad opcode for a line with
+    // an entry is linked and answered at its replay, to keep the line's
+    // responses in arrival order.
     assign class0_linked = |class0_match;
     assign class0_free   = head_valid[0] & initialized & !set_busy(class0_set) & !class0_victim;
-    assign class0_error  = class0_message[BAD];
-    assign class0_link   = !class0_error & class0_linked & slot_available;
+    assign class0_bad    = class0_message[BAD];
+    assign class0_error  = class0_bad & !class0_linked;
+    assign class0_link   = class0_linked & slot_available;
     assign class0_ready  = class0_free & (class0_link
                          | (class0_error & write_slot_open & output_room)
-                         | (!class0_error & !class0_linked & write_slot_open & output_room
+                         | (!class0_bad & !class0_linked & write_slot_open & output_room
                             & entry_available & (class0_locks != 8'hFF)));
 
     // One candidate per cycle, in priority order
@@ -299,7 +303,7 @@ module lookup_pipeline
     assign take_replay = !held_ready & !class1_ready & !retry_ready & !clear_ready & replay_ready;
     assign take_class0 = !held_ready & !class1_ready & !retry_ready & !clear_ready & !replay_ready & class0_ready;
 
-    assign take_read = take_retry | take_clear | take_replay | (take_class0 & !class0_error & !class0_linked);
+    assign take_read = take_retry | take_clear | take_replay | (take_class0 & !class0_bad & !class0_linked);
 
     assign pop[1]       = take_class1;
     assign pop[0]       = take_class0;
@@ -723,7 +727,7 @@ module lookup_pipeline
     end
 
     assign event_enable   = decide_valid;
-    assign count_lookup   = decide_lookup;
+    assign count_lookup   = decide_lookup & !outcome_bad;
     assign count_recall   = outcome_recall | outcome_evict;
     assign count_eviction = outcome_evict;
     assign count_hard     = repeat_error;

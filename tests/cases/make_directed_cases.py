@@ -195,6 +195,16 @@ def protocol_cases():
     writer.quiet()
     writer.send(7, model.ACK_DIRTY, line(8, 4, 7, 5), message_class=0)
 
+    writer.case("a bad opcode waits behind the recall of its line")
+    first = line(10, 0, 1, 44)
+    writer.send(2, model.ACQUIRE, first)
+    writer.quiet()
+    writer.send(3, model.ACQUIRE, first)
+    writer.send(3, 0x6, first, delay=3)
+    writer.send(4, 0x4, line(10, 1, 1, 44), delay=1)
+    writer.send(5, model.ACQUIRE, first, delay=2)
+    writer.read_register(0x1100 + model.LOOKUP_COUNT)
+
     writer.case("top registers")
     writer.read_register(0x0000)
     writer.write_register(0x0003, 0x5EED1234)
