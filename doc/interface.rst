@@ -285,8 +285,9 @@ RELEASE or       hit, owner P         way set INVALID, RELEASE_ACK with stale 0
 WRITEBACK by P
 RELEASE or       miss, or owner Q     RELEASE_ACK with stale 1, no change
 WRITEBACK by P
-any class 0      miss, set holds a    ERROR LINE_LOST, no change
-                 FAILED way
+ACQUIRE,         miss, set holds a    ERROR LINE_LOST, no change
+RELEASE or       FAILED way
+WRITEBACK
 ===============  ===================  ==========================================
 
 A way is locked while a table entry (section 5.3) holds its line there,
@@ -469,7 +470,7 @@ Offset    Name               Type  Content
 0x0001    CONTROL            RW    [0] force the shard and port gates open
 0x0002    STATUS             RO    [7:0] shard s initialized, bit s
 0x0003    SCRATCH            RW    32 bits, no effect
-s + 0x0   LOOKUP_COUNT       RO    class 0 messages decided, wraps
+s + 0x0   LOOKUP_COUNT       RO    class 0 lookups decided, wraps
 s + 0x1   RECALL_COUNT       RO    recalls sent, evictions included
 s + 0x2   EVICTION_COUNT     RO    evictions
 s + 0x3   CORRECTED_COUNT    RO    single-bit errors corrected

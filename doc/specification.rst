@@ -237,7 +237,8 @@ Priority  Candidate                 SRAM use
                                     is FAILED
 5         staged wait-queue replay  a lookup
 6         class 0 queue head        a lookup, a link into a wait queue, or
-                                    none for a bad opcode
+                                    none for a bad opcode that matches no
+                                    entry
 ========  ========================  =======================================
 
 All candidates wait for the end of the initialization sweep, and all
@@ -257,10 +258,11 @@ A class 0 head takes one of the following paths:
   until that eviction completes. A wait queue therefore holds messages for
   one line only.
 * If it matches a table entry's line, it is linked into that entry's wait
-  queue in the same cycle and takes no SRAM edge. It is held while no wait
+  queue in the same cycle and takes no SRAM edge, whatever its opcode. It is held while no wait
   slot is free.
-* If its opcode is bad, it is answered with ERROR BAD_OPCODE without an
-  SRAM access.
+* If its opcode is bad and it matches no entry, it is answered with ERROR
+  BAD_OPCODE without an SRAM access, also while every entry is in use or
+  entries lock all eight ways of its set.
 * Otherwise it is issued as a lookup. It is held while the entries in use
   plus the lookups in flight that may allocate one (new class 0 lookups in
   Read, Decide, the held replay and the retry register) reach
@@ -282,7 +284,8 @@ the next cycle against the updated table.
 Decide compares the 21-bit tag against the eight raw words and computes the
 eight syndromes alongside. A nonzero syndrome in any way cancels the
 decision (section 5). Otherwise the outcome is that of the interface
-specification, section 5.2. A miss in a set that holds a FAILED way is
+specification, section 5.2. A replay with a bad opcode is answered with
+ERROR BAD_OPCODE whatever its set holds, and writes nothing. A miss in a set that holds a FAILED way is
 answered with LINE_LOST before any other miss outcome. An install takes the
 lowest free way that no table entry locks, and a miss with no such way
 evicts. A RELEASE or WRITEBACK that hits its sender writes the way
@@ -462,8 +465,8 @@ held replay are not checked again.
 ==================  =======================================================
 Register            Event
 ==================  =======================================================
-LOOKUP_COUNT        a class 0 lookup decided (a cancelled message counts
-                    at its replay)
+LOOKUP_COUNT        a class 0 lookup decided, except a replay with a bad
+                    opcode (a cancelled message counts at its replay)
 CORRECTED_COUNT     each way with a single-bit error on a checked read
 DOUBLE_COUNT        each way with a double-bit error on a checked read
 HARD_COUNT          a single-bit error at the set and way of the last
@@ -1142,13 +1145,17 @@ test=ecc             single, persistent and double errors by
                      completions, CLEAR_WAY
 test=reset_core      core reset in mid-traffic with a register
                      write in flight, requests sent with the
-                     first credits after the release, and a
-                     reset of idle, gated shards
+                     first credits after the release, a reset
+                     of idle, gated shards, and a reset at
+                     each core_clk cycle of a register read and
+                     write up to their csr_ack
 test=reset_reg       register port reset with an access in
                      flight, and a read in the first cycle after
                      the release
-test=queues          every wait slot and table entry of each
-                     shard, each entry drained alone, waiters
+test=queues          bad opcodes behind the recall of their line
+                     on every shard, every wait slot and table
+                     entry of each shard, each entry drained
+                     alone, waiters
                      in rising and falling line order, the
                      request crossbar's round robin, an install
                      after a double error and CLEAR_WAY
