@@ -557,7 +557,7 @@ module hubnerite_dir_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // test=workload and test=quarter
+  // Recall-heavy mix of the reset runs
   // ---------------------------------------------------------------------------
   localparam int POOL_LINES = 2048;
   logic [31:0] pool[POOL_LINES];
@@ -609,31 +609,80 @@ module hubnerite_dir_tb;
     wait_quiet();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // test=workload and test=quarter
+  // ---------------------------------------------------------------------------
+  localparam int LOAD_LINES    = 512;
+  localparam int LOAD_WINDOW   = 8000;
+  localparam int LOAD_BACKLOG  = 32;
+  localparam int LOAD_RESPONSE = 15;
+  logic [31:0] load_line[LOAD_LINES];
+
+  // Line i of a shard sits in a set of its own and starts with pipeline i mod 8
+  task automatic preload_owned_lines();
+    for (int s = 0; s < SHARDS; s++) begin
+      int sets[$];
+      for (int set = 0; set < SETS; set++)
+        sets.push_back(set);
+      sets.shuffle();
+      for (int i = 0; i < LOAD_LINES / SHARDS; i++) begin
+        int index = s * (LOAD_LINES / SHARDS) + i;
+        load_line[index] = make_line(fresh_tag(), s, sets[i]);
+        void'(acquire(i % PIPELINES, load_line[index]));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // An ACQUIRE of a line that pipeline p owns or that another pipeline owns,
+  // chosen when it is sent. Lines between owners are skipped.
+  function automatic bit load_acquire(int p, bit own);
+    logic [31:0] candidates[$];
+    foreach (load_line[index]) begin
+      int holder = ledger.holder_of(load_line[index]);
+      if (own ? pipe[p].holds(load_line[index]) : (holder >= 0 && holder != p))
+        candidates.push_back(load_line[index]);
+    end
+    if (candidates.size() == 0)
+      return 0;
+    void'(acquire(p, candidates[$urandom_range(candidates.size() - 1)]));
+    return 1;
+  endfunction
+
   task automatic run_load(int issuers, string figure);
-    localparam int WINDOW = 4000;
-    int     generated = 0;
-    int     sent_before = 0;
-    int     sent_after = 0;
+    int     backlog[PIPELINES]       = '{default: 0};
+    int     deepest[PIPELINES]       = '{default: 0};
+    int     waiting_cycles[PIPELINES] = '{default: 0};
+    int     starved_cycles[PIPELINES] = '{default: 0};
+    int     in_recall[SHARDS]        = '{default: 0};
+    int     in_recall_max[SHARDS]    = '{default: 0};
+    bit     recalled[bit [31:0]];
+    int     offered = 0;
+    int     sent = 0;
+    int     own_sent = 0;
     int     answered_before = 0;
     int     answered_after = 0;
     int     recalls_before = 0;
     int     recalls_after = 0;
-    longint window_start;
+    int     waiting_total = 0;
+    int     starved_total = 0;
+    int     backlog_end = 0;
+    int     backlog_max = 0;
+    int     in_recall_peak = 0;
+    real    offered_rate;
+    real    carried_rate;
     real    start_ns;
-    int     deepest[PIPELINES] = '{default: 0};
+    longint window_start;
 
-    build_pool();
+    preload_owned_lines();
     for (int p = 0; p < PIPELINES; p++) begin
-      pipe[p].dirty_percent = 50;
-      pipe[p].memory_delay  = 3;
-      pipe[p].consume_delay = 1;
+      pipe[p].ack_delay     = 0;
+      pipe[p].memory_delay  = 0;
+      pipe[p].consume_delay = 0;
+      pipe[p].add_response_credits(LOAD_RESPONSE);
     end
-    preload(64);
+    cycles(20);
 
-    for (int p = 0; p < issuers; p++) begin
-      sent_before     += pipe[p].sent[0];
-      pipe[p].credit_wait_max = 0;
-    end
     for (int p = 0; p < PIPELINES; p++) begin
       answered_before += pipe[p].answered;
       recalls_before  += pipe[p].recalls;
@@ -641,44 +690,91 @@ module hubnerite_dir_tb;
     window_start = edge_count;
     start_ns     = $realtime;
 
-    while (edge_count < window_start + WINDOW) begin
-      for (int p = 0; p < issuers; p++)
+    while (edge_count < window_start + LOAD_WINDOW) begin
+      // Arrivals, then one send per pipeline that holds a class 0 credit
+      for (int p = 0; p < issuers; p++) begin
         if ($urandom_range(2) == 0) begin
-          if (generate_request(p))
-            generated++;
+          backlog[p]++;
+          offered++;
         end
+        if (backlog[p] > 0) begin
+          waiting_cycles[p]++;
+          if (pipe[p].credits[0] <= pipe[p].request_queue.size()) begin
+            starved_cycles[p]++;
+          end else begin
+            bit own  = $urandom_range(1);
+            bit taken = load_acquire(p, own);
+            if (!taken) begin
+              own   = !own;
+              taken = load_acquire(p, own);
+            end
+            if (taken) begin
+              own_sent += own;
+              backlog[p]--;
+              sent++;
+            end
+          end
+        end
+        if (backlog[p] > deepest[p])
+          deepest[p] = backlog[p];
+      end
       cycles(1);
-      for (int p = 0; p < issuers; p++)
-        if (pipe[p].request_queue.size() > deepest[p])
-          deepest[p] = pipe[p].request_queue.size();
+
+      // Recalls from the RECALL to the new owner's GRANT, by shard
+      for (int p = 0; p < PIPELINES; p++)
+        if (pipe_rsp_valid[p]) begin
+          logic [63:0] response = pipe_rsp_data[64*p +: 64];
+          logic [31:0] line     = field_line(response);
+          int          shard    = line_shard(line);
+          if (field_opcode(response) == RSP_RECALL) begin
+            recalled[line] = 1;
+            in_recall[shard]++;
+            if (in_recall[shard] > in_recall_max[shard])
+              in_recall_max[shard] = in_recall[shard];
+          end else if (field_opcode(response) == RSP_GRANT && recalled.exists(line)) begin
+            recalled.delete(line);
+            in_recall[shard]--;
+          end
+        end
     end
 
-    for (int p = 0; p < issuers; p++)
-      sent_after += pipe[p].sent[0];
     for (int p = 0; p < PIPELINES; p++) begin
       answered_after += pipe[p].answered;
       recalls_after  += pipe[p].recalls;
     end
+    for (int p = 0; p < issuers; p++) begin
+      waiting_total += waiting_cycles[p];
+      starved_total += starved_cycles[p];
+      backlog_end   += backlog[p];
+      if (deepest[p] > backlog_max)
+        backlog_max = deepest[p];
+    end
+    foreach (in_recall_max[s])
+      if (in_recall_max[s] > in_recall_peak)
+        in_recall_peak = in_recall_max[s];
+    offered_rate = real'(offered) / LOAD_WINDOW;
+    carried_rate = real'(answered_after - answered_before) / LOAD_WINDOW;
 
-    $display("FIGURE %s_requests_per_cycle %0.4f", figure, real'(answered_after - answered_before) / WINDOW);
+    $display("FIGURE %s_requests_per_cycle %0.4f", figure, carried_rate);
     $display("FIGURE %s_window_start_ns %0.1f", figure, start_ns);
     $display("FIGURE %s_window_end_ns %0.1f", figure, $realtime);
-    $display("NOTE %s: offered %0d, sent %0d, recalls %0d, acquires needing a recall about %0d%%",
-             figure, generated, sent_after - sent_before, recalls_after - recalls_before,
-             (100 * (recalls_after - recalls_before)) / (generated * 2 / 3 + 1));
-
+    $display("NOTE %s: offered %0.4f per cycle (%0d), sent %0d, %0d of them of the sender's own lines, recalls %0d",
+             figure, offered_rate, offered, sent, own_sent, recalls_after - recalls_before);
+    $display("NOTE %s: backlog at most %0d, %0d in all at the end; no class 0 credit in %0.1f%% of the cycles with a request waiting",
+             figure, backlog_max, backlog_end, waiting_total > 0 ? 100.0 * starved_total / waiting_total : 0.0);
+    $display("NOTE %s: at most %0d recalls in flight at a shard", figure, in_recall_peak);
     for (int p = 0; p < issuers; p++)
-      $display("NOTE %s: pipeline %0d waited at most %0d cycles for a credit, %0d requests queued at most",
-               figure, p, pipe[p].credit_wait_max, deepest[p]);
+      $display("NOTE %s: pipeline %0d backlog at most %0d, %0d at the end, no credit in %0d of %0d waiting cycles",
+               figure, p, deepest[p], backlog[p], starved_cycles[p], waiting_cycles[p]);
 
     // Sustained back-pressure
-    if (sent_after - sent_before < (generated * 95) / 100 - 16)
-      bench_fail($sformatf("%s: %0d requests sent of %0d offered", figure, sent_after - sent_before,
-                           generated));
+    if (carried_rate < 0.99 * offered_rate)
+      bench_fail($sformatf("%s: %0.4f requests per cycle carried of %0.4f offered", figure, carried_rate,
+                           offered_rate));
     for (int p = 0; p < issuers; p++)
-      if (pipe[p].credit_wait_max > 48)
-        bench_fail($sformatf("%s: pipeline %0d waited %0d cycles for a request credit", figure, p,
-                             pipe[p].credit_wait_max));
+      if (deepest[p] > LOAD_BACKLOG)
+        bench_fail($sformatf("%s: pipeline %0d backlog reached %0d requests, limit %0d", figure, p,
+                             deepest[p], LOAD_BACKLOG));
     wait_quiet();
     release_everything();
   endtask

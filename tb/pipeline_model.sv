@@ -127,6 +127,13 @@ package pipeline_model_pkg;
       cache_dirty.delete();
     endfunction
 
+    // Raises the port's response credits to depth and hands out the
+    // difference at once
+    function void add_response_credits(int depth);
+      response_credits_owed += depth - response_depth;
+      response_depth = depth;
+    endfunction
+
     function bit idle();
       return request_queue.size() == 0 && ack_queue.size() == 0 && pending_count == 0;
     endfunction
