@@ -14,6 +14,11 @@ package hubnerite_pkg;
   localparam int SET_BITS       = 8;
   localparam int REQUEST_CREDITS = 4;
 
+  // Credits between the top and a shard
+  localparam int CLASS0_SLOTS     = 16;
+  localparam int CLASS1_SLOTS     = 4;
+  localparam int RESPONSE_CREDITS = 4;
+
   // Message fields
   localparam int OPCODE_MSB  = 63;
   localparam int OPCODE_LSB  = 60;

@@ -27,19 +27,17 @@ module shard_input
     output logic                active
 );
 
-    localparam int DEPTH = REQUEST_CREDITS;
     localparam int WIDTH = 45;
 
     logic                   unit_clock;
     logic                   unit_enable;
     logic [WIDTH-1:0]       incoming [2];
-    logic [WIDTH-1:0]       entry [2][DEPTH];
-    logic [2:0]             count [2];
-    logic [2:0]             owed [2];
+    logic [WIDTH-1:0]       head [2];
     logic [1:0]             push;
+    logic [1:0]             owing;
 
     // Unit clock
-    assign unit_enable = !rst_n | req_valid | (|head_valid) | (owed[0] != 3'd0) | (owed[1] != 3'd0) | (|req_credit);
+    assign unit_enable = !rst_n | req_valid | (|head_valid) | (|owing) | (|req_credit);
 
     clock_gate unit_gate (
         .clock       (core_clk),
@@ -67,15 +65,21 @@ module shard_input
 
     // Class queues
     for (genvar queue = 0; queue < 2; queue++) begin : g_queue
-        logic [2:0] fill;
+        localparam int DEPTH      = (queue == 0) ? CLASS0_SLOTS : CLASS1_SLOTS;
+        localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-        assign fill = count[queue] - {2'b00, pop[queue]};
+        logic [WIDTH-1:0]      entry [DEPTH];
+        logic [COUNT_BITS-1:0] count;
+        logic [COUNT_BITS-1:0] fill;
+        logic [COUNT_BITS-1:0] owed;
+
+        assign fill = count - COUNT_BITS'(pop[queue]);
 
         always_ff @(posedge unit_clock) begin
             if (!rst_n) begin
-                count[queue] <= '0;
+                count <= '0;
             end else begin
-                count[queue] <= fill + {2'b00, push[queue]};
+                count <= fill + COUNT_BITS'(push[queue]);
             end
         end
 
@@ -85,46 +89,49 @@ module shard_input
             logic [WIDTH-1:0] shifted;
 
             if (slot < DEPTH - 1) begin : g_shift
-                assign shifted = pop[queue] ? entry[queue][slot + 1] : entry[queue][slot];
+                assign shifted = pop[queue] ? entry[slot + 1] : entry[slot];
             end else begin : g_last
-                assign shifted = entry[queue][slot];
+                assign shifted = entry[slot];
             end
 
             always_ff @(posedge unit_clock) begin
                 if (!rst_n) begin
-                    entry[queue][slot] <= '0;
-                end else if (push[queue] && fill == 3'(slot)) begin
-                    entry[queue][slot] <= incoming[queue];
+                    entry[slot] <= '0;
+                end else if (push[queue] && fill == COUNT_BITS'(slot)) begin
+                    entry[slot] <= incoming[queue];
                 end else begin
-                    entry[queue][slot] <= shifted;
+                    entry[slot] <= shifted;
                 end
             end
         end
 
-        assign head_valid[queue]      = count[queue] != 3'd0;
-        assign head_bad_opcode[queue] = entry[queue][0][44];
-        assign head_opcode[queue]     = entry[queue][0][43:40];
-        assign head_id[queue]         = entry[queue][0][39:32];
-        assign head_source[queue]     = entry[queue][0][31:29];
-        assign head_tag[queue]        = entry[queue][0][28:8];
-        assign head_set[queue]        = entry[queue][0][7:0];
+        assign head[queue]            = entry[0];
+        assign head_valid[queue]      = count != '0;
+        assign head_bad_opcode[queue] = head[queue][44];
+        assign head_opcode[queue]     = head[queue][43:40];
+        assign head_id[queue]         = head[queue][39:32];
+        assign head_source[queue]     = head[queue][31:29];
+        assign head_tag[queue]        = head[queue][28:8];
+        assign head_set[queue]        = head[queue][7:0];
 
         // Credit return
         always_ff @(posedge unit_clock) begin
             if (!rst_n) begin
-                owed[queue]       <= 3'(DEPTH);
+                owed              <= COUNT_BITS'(DEPTH);
                 req_credit[queue] <= 1'b0;
             end else begin
-                owed[queue]       <= owed[queue] - {2'b00, owed[queue] != 3'd0} + {2'b00, pop[queue]};
-                req_credit[queue] <= owed[queue] != 3'd0;
+                owed              <= owed - COUNT_BITS'(owed != '0) + COUNT_BITS'(pop[queue]);
+                req_credit[queue] <= owed != '0;
             end
         end
 
+        assign owing[queue] = owed != '0;
+
         // Checks
-        no_overflow : assert property (@(posedge core_clk) !rst_n || !push[queue] || fill != 3'(DEPTH));
+        no_overflow : assert property (@(posedge core_clk) !rst_n || !push[queue] || fill != COUNT_BITS'(DEPTH));
         no_underflow : assert property (@(posedge core_clk) !rst_n || !pop[queue] || head_valid[queue]);
     end
 
-    assign active = (count[0] != 3'd0) | (count[1] != 3'd0) | (owed[0] != 3'd0) | (owed[1] != 3'd0) | (|req_credit);
+    assign active = (|head_valid) | (|owing) | (|req_credit);
 
 endmodule

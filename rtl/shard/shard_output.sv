@@ -2,7 +2,9 @@
 // shard_output.sv   Response queue and response credits
 // ---------------------------------------------------------------------------
 
-module shard_output (
+module shard_output
+    import hubnerite_pkg::*;
+(
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -22,8 +24,9 @@ module shard_output (
     output logic        active
 );
 
-    localparam int DEPTH   = 4;
-    localparam int CREDITS = 2;
+    localparam int DEPTH       = 4;
+    localparam int CREDITS     = RESPONSE_CREDITS;
+    localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
     // Only bits [63:44] and the line are ever nonzero in a response
     localparam int WIDTH = 3 + 20 + 32;
@@ -32,13 +35,13 @@ module shard_output (
     logic             unit_enable;
     logic [WIDTH-1:0] entry [DEPTH];
     logic [WIDTH-1:0] incoming;
-    logic [1:0]       credits;
-    logic [1:0]       credits_next;
+    logic [CREDIT_BITS-1:0] credits;
+    logic [CREDIT_BITS-1:0] credits_next;
     logic [2:0]       fill;
     logic [2:0]       count_next;
 
     // Unit clock
-    assign unit_enable = !rst_n | push_possible | (count != 3'd0) | rsp_credit | (credits != 2'(CREDITS));
+    assign unit_enable = !rst_n | push_possible | (count != 3'd0) | rsp_credit | (credits != CREDIT_BITS'(CREDITS));
 
     clock_gate unit_gate (
         .clock       (core_clk),
@@ -86,22 +89,22 @@ module shard_output (
     assign rsp_data   = {entry[0][51:32], 12'd0, entry[0][31:0]};
 
     // Credits and send
-    assign credits_next = credits - {1'b0, rsp_valid} + {1'b0, rsp_credit};
+    assign credits_next = credits - CREDIT_BITS'(rsp_valid) + CREDIT_BITS'(rsp_credit);
 
     always_ff @(posedge unit_clock) begin
         if (!rst_n) begin
-            credits   <= 2'(CREDITS);
+            credits   <= CREDIT_BITS'(CREDITS);
             rsp_valid <= 1'b0;
         end else begin
             credits   <= credits_next;
-            rsp_valid <= (count_next != 3'd0) & (credits_next != 2'd0);
+            rsp_valid <= (count_next != 3'd0) & (credits_next != '0);
         end
     end
 
-    assign active = (count != 3'd0) | (credits != 2'(CREDITS));
+    assign active = (count != 3'd0) | (credits != CREDIT_BITS'(CREDITS));
 
     // Checks
     no_overflow : assert property (@(posedge core_clk) !rst_n || !push || fill != 3'(DEPTH));
-    credit_limit : assert property (@(posedge core_clk) !rst_n || !rsp_credit || credits != 2'(CREDITS) || rsp_valid);
+    credit_limit : assert property (@(posedge core_clk) !rst_n || !rsp_credit || credits != CREDIT_BITS'(CREDITS) || rsp_valid);
 
 endmodule

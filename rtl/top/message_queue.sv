@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module message_queue #(
-    parameter int POINTER_BITS = 2
+    parameter int DEPTH = 4
 ) (
     input  logic        clock,
     input  logic        rst_n,
@@ -20,14 +20,14 @@ module message_queue #(
     output logic        not_empty
 );
 
-    localparam int DEPTH = 1 << POINTER_BITS;
+    localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
     logic [DEPTH-1:0][63:0]   entry_data;
     logic [DEPTH-1:0][2:0]    entry_target;
     logic [DEPTH-1:0]         read_select;
     logic [DEPTH-1:0]         write_select;
     logic [DEPTH-1:0]         following_select;
-    logic [POINTER_BITS:0]    count;
+    logic [COUNT_BITS-1:0]    count;
 
     logic [2:0]               following_target;
     logic [7:0]               push_onehot;
@@ -136,7 +136,7 @@ module message_queue #(
     assign not_empty = count != 0;
 
     // Credit discipline
-    no_overflow: assert property (@(posedge clock) disable iff (!rst_n || !check_rst_n) !(push && !pop && count == (POINTER_BITS + 1)'(DEPTH)));
+    no_overflow: assert property (@(posedge clock) disable iff (!rst_n || !check_rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
     no_underflow: assert property (@(posedge clock) disable iff (!rst_n || !check_rst_n) !(pop && head_target == '0));
 
 endmodule

@@ -57,7 +57,7 @@ module pipe_ingress
 
     for (genvar c = 0; c < 2; c++) begin : g_class
         message_queue #(
-            .POINTER_BITS (2)
+            .DEPTH (REQUEST_CREDITS)
         ) u_queue (
             .clock       (port_clock),
             .rst_n       (rst_n),

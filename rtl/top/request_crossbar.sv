@@ -34,7 +34,9 @@ module request_crossbar
         // -------------------------------------------------------------------
         // Request credits held for the shard
         // -------------------------------------------------------------------
-        logic [1:0][2:0] credit_count;
+        localparam int CREDIT_BITS = $clog2((CLASS0_SLOTS > CLASS1_SLOTS ? CLASS0_SLOTS : CLASS1_SLOTS) + 1);
+
+        logic [1:0][CREDIT_BITS-1:0] credit_count;
         logic [1:0]      has_credit;
         logic [1:0]      sent;
 
@@ -169,7 +171,7 @@ module request_crossbar
         assign clock_request[s] = output_valid | (|request[0]) | (|request[1]) | (|req_credit[s]);
 
         // Credit discipline
-        credit_bound: assert property (@(posedge shard_clock[s]) disable iff (!shard_rst_n[s] || !check_rst_n) credit_count[0] <= 3'(REQUEST_CREDITS) && credit_count[1] <= 3'(REQUEST_CREDITS));
+        credit_bound: assert property (@(posedge shard_clock[s]) disable iff (!shard_rst_n[s] || !check_rst_n) credit_count[0] <= CREDIT_BITS'(CLASS0_SLOTS) && credit_count[1] <= CREDIT_BITS'(CLASS1_SLOTS));
     end
 
     // -----------------------------------------------------------------------

@@ -45,7 +45,7 @@ module response_crossbar
         assign line_corrected = {rsp_data[s][63:3], rsp_data[s][2:0] ^ 3'(s)};
 
         message_queue #(
-            .POINTER_BITS (1)
+            .DEPTH (RESPONSE_CREDITS)
         ) u_buffer (
             .clock       (shard_clock[s]),
             .rst_n       (shard_rst_n[s]),
