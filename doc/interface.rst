@@ -98,11 +98,11 @@ its index, it sends each response with line bits [2:0] equal to the 3-bit
 fold of the tag (section 4.2), and the top XORs the shard's index into
 those bits.
 
-The shard hands out its input credits (four per class) by pulses on
-req_credit after rst_n is deasserted. The top's counters for them reset to
-zero. The shard's counter of response credits resets to the depth of the
-top's response buffer for that shard (two), and each rsp_credit pulse
-returns one. Both ends of each credit loop are reset by the same core
+The shard hands out its input credits (16 for class 0 and 4 for class 1)
+by pulses on req_credit after rst_n is deasserted. The top's counters for
+them reset to zero. The shard's counter of response credits resets to the
+depth of the top's response buffer for that shard (four), and each
+rsp_credit pulse returns one. Both ends of each credit loop are reset by the same core
 reset, and no credit pulse is sent to logic that is in reset.
 
 3. Channels and credits

@@ -104,7 +104,7 @@ pipe_ingress         8      input port register, hashing, two 4-entry
 request_crossbar     8      per shard, request credit counters, class 1
                             ahead of class 0 with round robin within a
                             class, 16:1 selection, output register
-response_crossbar    8      per shard, a 2-entry response buffer and its
+response_crossbar    8      per shard, a 4-entry response buffer and its
                             credit return. Per pipeline, a round-robin
                             arbiter over the eight buffers
 pipe_egress          8      credit input register, response credit counter
@@ -127,8 +127,9 @@ The shard's units are listed in the following table.
 ===================  ======================================================
 Unit                 Function
 ===================  ======================================================
-shard_input          one 4-entry queue per class, whose head is the input
-                     register, credit hand-out and return
+shard_input          a 16-entry class 0 queue and a 4-entry class 1
+                     queue, whose heads are the input registers,
+                     credit hand-out and return
 transaction_table    TRANSACTION_ENTRIES entries of recalls in flight,
                      matched against the queue heads
 wait_queue           TRANSACTION_ENTRIES slots of linked lists in flops
@@ -417,17 +418,18 @@ place to the next DRAINING entry with a waiting message.
 4.5 Output, credits and busy
 ----------------------------
 
-shard_input hands out four credits per class after rst_n is released, by
-one pulse per class per cycle on req_credit, and then returns one pulse for
-each message that leaves a queue. shard_output sends a response only while
-it holds a response credit. Its counter resets to 2, the depth of the
-shard's response buffer at the top, and each rsp_credit pulse returns one.
+shard_input hands out a credit for each slot of its queues (16 for class 0
+and 4 for class 1) after rst_n is released, by one pulse per class per
+cycle on req_credit, and then returns one pulse for each message that
+leaves a queue. shard_output sends a response only while it holds a
+response credit. Its counter resets to 4, the depth of the shard's response
+buffer at the top, and each rsp_credit pulse returns one.
 
 busy is a flop that resets to 1. It is high during initialization, while
 any class queue, pipeline stage, held replay, retry, staged replay or
 DRAINING entry with waiters, pending CLEAR_WAY, pending credit pulse or
 output entry holds something, while a register access is in progress, and
-while the response credit counter is below 2. It also rises with req_valid,
+while the response credit counter is below 4. It also rises with req_valid,
 rsp_credit and csr_req, so that it is high in the first cycle in which the
 shard holds their work. Table entries that only wait for an acknowledgement
 do not hold busy, because the top opens the shard's clock when the
@@ -967,9 +969,17 @@ one edge, so a shard uses 0.33 x 2 + 0.33 x 0.5 x 1 = 0.83 of its edges
 and carries the load without sustained back-pressure. A message that waits
 in a queue still takes one lookup, as its replay, so the count holds with
 collisions. Quarter load is pipelines 0 and 1 issuing at the same rate and
-mix, which is a quarter of full load's traffic. The workload run carried
-2.55 requests per cycle without sustained back-pressure, and the quarter
-run 0.64.
+mix, which is a quarter of full load's traffic.
+
+At 0.83 of its edges a shard falls behind during bursts, and its input
+queue must take them up. Once a shard's class 0 queue is full, its messages
+wait at the heads of the pipelines' ingress class queues and hold those
+pipelines' traffic to every other shard. With four class 0 slots and two
+response credits the block carried 2.41 of 2.66 offered requests per cycle,
+and the backlogs grew without bound. The class 0 queue therefore holds 16
+messages and the response buffer four. The workload run carried 2.64 of
+2.64 offered requests per cycle, with no pipeline's backlog over 20
+requests, and the quarter run 0.66.
 
 14.5 Port budgets and hub wires
 -------------------------------
@@ -1129,10 +1139,11 @@ test=throughput      all pipelines back to back with streams      4.0
                      that rotate over the shards, and the spread
                      of consecutive lines, prints FIGURE
                      requests_per_cycle
-test=workload        full load, prints FIGURE                     2.55
-                     workload_requests_per_cycle and fails on
-                     sustained back-pressure
-test=quarter         pipelines 0 and 1 at full-load rate          0.64
+test=workload        full load as in section 14.4, prints FIGURE  2.64
+                     workload_requests_per_cycle, and fails
+                     when less than 99% of the offered load is
+                     carried or a backlog exceeds 32 requests
+test=quarter         pipelines 0 and 1 at full-load rate          0.66
 test=idle            ports up, no requests
 test=collisions      write-backs against recalls in each cycle
                      around the completion, queue order,
