@@ -9,7 +9,7 @@ The architecture was reviewed against the requirements before design
 work. Each fault was shown with a concrete failing case, and the
 architecture was then fixed. Findings R1 to R10 come from that review.
 Findings S1 to S4 are faults of the same kind found later, by reading the
-microarchitecture. The fixes are part of the design specification and of
+microarchitecture, and S5 to S7 by cases run against the RTL. The fixes are part of the design specification and of
 the RTL.
 
 The findings are listed in the following table. The status column gives
@@ -197,6 +197,43 @@ section 2.
        evicts a third line. The message model has two lines and does not
        reach this case.
      - passed
+   * - S5
+     - A core reset is asserted after the core side of register_sync has
+       acknowledged a register access but before csr_ack. The reset
+       clears the acknowledge, the read data and the registers, while the
+       level already in the reg_clk synchronizer gives csr_ack with read
+       data 0, and a write is undone.
+     - high
+     - The register port sees the core reset through a reset
+       synchronizer of its own, which falls with core_rst_n. While it is
+       low the port drops the request of an access without csr_ack and
+       loads no data, and the acknowledge synchronizer is cleared. The
+       access runs again after the release.
+     - test=reset_core, a reset at each core_clk cycle of an IDENTITY
+       read and a SCRATCH write up to their csr_ack.
+     - passed
+   * - S6
+     - A class 0 message with an unknown opcode for a line under recall is
+       answered with ERROR BAD_OPCODE at once, ahead of the ACQUIRE that
+       waits for the same line.
+     - medium
+     - A class 0 head that matches an entry is linked whatever its
+       opcode, and one with a bad opcode is answered at its replay. Only
+       one that matches no entry is answered at once.
+     - test=queues, bad opcodes 0x4 to 0x7 behind a recall on every
+       shard. test=collisions, directed case 9.
+     - passed
+   * - S7
+     - All eight pipelines at full load (section 14.4). A shard at 0.83
+       of its SRAM edges fills its four class 0 slots in a burst, and the
+       heads of the ingress class queues then hold the traffic to the
+       other shards. 2.41 of 2.66 requests per cycle are carried and the
+       backlogs grow without bound.
+     - high
+     - 16 class 0 slots in each shard's input queue, and a 4-entry
+       response buffer with four response credits.
+     - test=workload, with the mix of section 14.4.
+     - passed
 
 2. Runs
 =======
@@ -206,7 +243,7 @@ The runs behind the status column are listed in the following table.
 =============================  =============================================
 Run                            Result
 =============================  =============================================
-signoff bench check            all ten testbench runs pass on the RTL
+signoff bench check            all twelve testbench runs pass on the RTL
 make model                     both Murphi models pass in their design
                                configuration, and every variant that
                                removes a rule fails
