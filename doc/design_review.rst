@@ -230,8 +230,9 @@ section 2.
        other shards. 2.41 of 2.66 requests per cycle are carried and the
        backlogs grow without bound.
      - high
-     - 16 class 0 slots in each shard's input queue, and a 4-entry
-       response buffer with four response credits.
+     - 8 class 0 slots in each shard's input queue, as many as the fixed
+       shard core takes, and a 3-entry response buffer with three
+       response credits.
      - test=workload, with the mix of section 14.4.
      - passed
 

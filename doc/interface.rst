@@ -98,10 +98,10 @@ its index, it sends each response with line bits [2:0] equal to the 3-bit
 fold of the tag (section 4.2), and the top XORs the shard's index into
 those bits.
 
-The shard hands out its input credits (16 for class 0 and 4 for class 1)
+The shard hands out its input credits (8 for class 0 and 4 for class 1)
 by pulses on req_credit after rst_n is deasserted. The top's counters for
 them reset to zero. The shard's counter of response credits resets to the
-depth of the top's response buffer for that shard (four), and each
+depth of the top's response buffer for that shard (three), and each
 rsp_credit pulse returns one. Both ends of each credit loop are reset by the same core
 reset, and no credit pulse is sent to logic that is in reset.
 
@@ -539,11 +539,14 @@ about 260 cycles, while messages already wait in its queues. The request
 credits are handed out as section 3.3 says, and a request sent with the
 first credit is processed normally.
 
-A register access in flight during a core reset is not lost. It is
-performed again after the release and acknowledged then. A read returns
-the value after the reset (the reset value, or what the initialization
-leaves), and a write acts on the reset registers.
-A core reset does not reset the reg_clk logic.
+A register access in flight during a core reset is not lost. An access
+that has no csr_ack when core_rst_n falls is performed again after the
+release and acknowledged then. A read returns the value after the reset
+(the reset value, or what the initialization leaves at that time), and a
+write acts on the reset registers. An access whose csr_ack rises within
+about 1.5 ns after core_rst_n falls may instead have been performed before the
+reset, with the value before it, and its write is then cleared by the
+reset. A core reset does not reset the reg_clk logic.
 
 9.2 Register port reset
 -----------------------

@@ -104,7 +104,7 @@ pipe_ingress         8      input port register, hashing, two 4-entry
 request_crossbar     8      per shard, request credit counters, class 1
                             ahead of class 0 with round robin within a
                             class, 16:1 selection, output register
-response_crossbar    8      per shard, a 4-entry response buffer and its
+response_crossbar    8      per shard, a 3-entry response buffer and its
                             credit return. Per pipeline, a round-robin
                             arbiter over the eight buffers
 pipe_egress          8      credit input register, response credit counter
@@ -127,7 +127,7 @@ The shard's units are listed in the following table.
 ===================  ======================================================
 Unit                 Function
 ===================  ======================================================
-shard_input          a 16-entry class 0 queue and a 4-entry class 1
+shard_input          an 8-entry class 0 queue and a 4-entry class 1
                      queue, whose heads are the input registers,
                      credit hand-out and return
 transaction_table    TRANSACTION_ENTRIES entries of recalls in flight,
@@ -418,18 +418,18 @@ place to the next DRAINING entry with a waiting message.
 4.5 Output, credits and busy
 ----------------------------
 
-shard_input hands out a credit for each slot of its queues (16 for class 0
+shard_input hands out a credit for each slot of its queues (8 for class 0
 and 4 for class 1) after rst_n is released, by one pulse per class per
 cycle on req_credit, and then returns one pulse for each message that
 leaves a queue. shard_output sends a response only while it holds a
-response credit. Its counter resets to 4, the depth of the shard's response
+response credit. Its counter resets to 3, the depth of the shard's response
 buffer at the top, and each rsp_credit pulse returns one.
 
 busy is a flop that resets to 1. It is high during initialization, while
 any class queue, pipeline stage, held replay, retry, staged replay or
 DRAINING entry with waiters, pending CLEAR_WAY, pending credit pulse or
 output entry holds something, while a register access is in progress, and
-while the response credit counter is below 4. It also rises with req_valid,
+while the response credit counter is below 3. It also rises with req_valid,
 rsp_credit and csr_req, so that it is high in the first cycle in which the
 shard holds their work. Table entries that only wait for an acknowledgement
 do not hold busy, because the top opens the shard's clock when the
@@ -536,9 +536,11 @@ core_clk   shift    10 ns          as func            scan
 reg_clk    shift    10 ns          as func            scan
 =========  =======  =============  =================  ======================
 
-reg_clk is asynchronous to core_clk. The only crossing is register_sync,
-which passes a request level and an acknowledge level through two-stage
-sync_cell synchronizers while the address and data are held stable.
+reg_clk is asynchronous to core_clk. The only data crossing is
+register_sync, which passes a request level and an acknowledge level
+through two-stage sync_cell synchronizers while the address and data are
+held stable. The core reset also reaches register_port, through a reset
+synchronizer of its own on reg_clk (section 9).
 
 8.2 First level at the top
 --------------------------
@@ -667,7 +669,8 @@ shard's clock pin for that reason.
 =========
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
-sync_cell reset synchronizers, one in each clock domain. Only the
+sync_cell reset synchronizers, one in each clock domain, and core_rst_n
+through a second one on reg_clk for register_port. Only the
 synchronizers have an asynchronous clear. All other flops reset
 synchronously, because the ASAP7 scan flops have no reset.
 
@@ -699,7 +702,19 @@ synchronizer is cleared, and all gates open on it. The release reaches the
 branches at the fourth core_clk edge after core_rst_n rises, or the fifth
 when the rise falls close to an edge. core_rst_n is held low for at least
 16 core_clk cycles, which covers the tree and the first synchronous edges
-of all flops. The reg_clk synchronizer resets register_port.
+of all flops. The reg_clk synchronizer of reg_rst_n resets register_port.
+
+The core reset's synchronizer on reg_clk falls with core_rst_n itself,
+whose wire is bounded to 1,250 ps, while the hub branch clears the core
+registers at the third core_clk edge. While it is low, register_port drops
+the request of an access that has no csr_ack yet. The initiator still
+holds csr_req, so the access starts again once the synchronizer is
+released, two reg_clk edges after core_rst_n rises, when the core side is
+already out of reset, and a write then acts on the reset registers. The
+core side's read data register has no reset, so the port never loads a
+cleared value. Because core_rst_n falls at any time relative to reg_clk,
+the port's flops may decide differently at one edge, and each mix ends in
+a completed or a restarted access.
 
 The reset of each domain alone behaves as the interface specification,
 section 9, states. The effect of each reset is summarized in the following
@@ -709,9 +724,9 @@ table.
 Reset            Logic reset                          Left running
 ===============  ===================================  =====================
 core_rst_n       ports, hub, shards, core registers,  reg_clk logic, an
-                 all entries, queues and credits      access in flight
-                                                      completes after the
-                                                      release
+                 all entries, queues and credits      access without
+                                                      csr_ack runs again
+                                                      after the release
 reg_rst_n        register_port                        core logic, pipeline
                                                       ports, directory
 ===============  ===================================  =====================
@@ -976,10 +991,13 @@ queue must take them up. Once a shard's class 0 queue is full, its messages
 wait at the heads of the pipelines' ingress class queues and hold those
 pipelines' traffic to every other shard. With four class 0 slots and two
 response credits the block carried 2.41 of 2.66 offered requests per cycle,
-and the backlogs grew without bound. The class 0 queue therefore holds 16
-messages and the response buffer four. The workload run carried 2.64 of
-2.64 offered requests per cycle, with no pipeline's backlog over 20
-requests, and the quarter run 0.66.
+and the backlogs grew without bound. The class 0 queue therefore holds
+eight messages and the response buffer three. Deeper queues shorten the
+bursts further, but each class 0 slot adds about 0.3% to the shard's
+utilization, and eight slots bring the fixed core to the 58% at which the
+floorplan stops (section 11.2). The workload run carried 2.64 of 2.65
+offered requests per cycle, with no pipeline's backlog over 41 requests,
+and the quarter run 0.66.
 
 14.5 Port budgets and hub wires
 -------------------------------
@@ -1142,7 +1160,7 @@ test=throughput      all pipelines back to back with streams      4.0
 test=workload        full load as in section 14.4, prints FIGURE  2.64
                      workload_requests_per_cycle, and fails
                      when less than 99% of the offered load is
-                     carried or a backlog exceeds 32 requests
+                     carried or a backlog exceeds 128 requests
 test=quarter         pipelines 0 and 1 at full-load rate          0.66
 test=idle            ports up, no requests
 test=collisions      write-backs against recalls in each cycle

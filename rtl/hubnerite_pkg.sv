@@ -15,9 +15,9 @@ package hubnerite_pkg;
   localparam int REQUEST_CREDITS = 4;
 
   // Credits between the top and a shard
-  localparam int CLASS0_SLOTS     = 16;
+  localparam int CLASS0_SLOTS     = 8;
   localparam int CLASS1_SLOTS     = 4;
-  localparam int RESPONSE_CREDITS = 4;
+  localparam int RESPONSE_CREDITS = 3;
 
   // Message fields
   localparam int OPCODE_MSB  = 63;

@@ -84,7 +84,7 @@ reason = "held in the port registers while the request is up; the core side load
 scheme = "qualified"
 from   = ["u_control_registers.access_rdata"]
 to     = ["u_register_port.csr_rdata"]
-reason = "held from the access's completion until the acknowledge falls; the port loads it on the synchronized acknowledge. A core reset clears it sooner, at the third core_clk edge after core_rst_n falls, but the port's core reset synchronizer falls with core_rst_n itself (its wire bounded to 1,250 ps), and the port loads nothing while it is low"
+reason = "held from the access's completion until the acknowledge falls, and not reset, so a core reset leaves it too; the port loads it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -105,7 +105,7 @@ scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_reset_control.u_register_core_sync.data_out", "u_reset_control.u_register_core_sync.first_stage"]
 modes  = ["func"]
-reason = "the core reset as the register port sees it: asserted asynchronously, so that the port stops an access before the core side clears it, and released on reg_clk through its sync_cell reset synchronizer"
+reason = "the core reset as the register port sees it: asserted asynchronously, so that the port stops an access without csr_ack before the hub branch clears the registers, and released on reg_clk through its sync_cell reset synchronizer"
 
 # The shard's clock pin is on its pin gate and the response buffer's
 # entries on the slice gate's second-level gates, both gated from core_clk.

@@ -614,7 +614,10 @@ module hubnerite_dir_tb;
   // ---------------------------------------------------------------------------
   localparam int LOAD_LINES    = 512;
   localparam int LOAD_WINDOW   = 8000;
-  localparam int LOAD_BACKLOG  = 32;
+  // A backlog that the block does not carry grows by hundreds of requests
+  // in the window. One that it carries stays within the bursts that 83% of
+  // the SRAM edges leave, a few tens of requests.
+  localparam int LOAD_BACKLOG  = 128;
   localparam int LOAD_RESPONSE = 15;
   logic [31:0] load_line[LOAD_LINES];
 

@@ -42,10 +42,12 @@ module control_registers (
     logic [31:0] top_read_data;
     logic [31:0] scratch;
     logic        status_read;
+    logic        valid_top_access;
 
     assign shard_access  = access_addr[15:11] == 5'b00010 && access_addr[7:0] <= 8'h09;
     assign status_access = access_addr == ADDRESS_STATUS && !access_write;
     assign shard_select  = 8'(1) << access_addr[10:8];
+    assign valid_top_access = access_valid && !status_access && !shard_access;
 
     always_comb begin
         case (access_addr)
@@ -131,19 +133,21 @@ module control_registers (
     // -----------------------------------------------------------------------
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
-            access_done  <= 1'b0;
-            access_rdata <= '0;
-        end else begin
             access_done <= 1'b0;
-            if (access_valid && (status_access || shard_access)) begin
-                access_rdata <= '0;
-            end else if (access_valid) begin
-                access_done  <= 1'b1;
-                access_rdata <= top_read_data;
-            end else if (shard_pending != 0) begin
-                access_done  <= remaining == 0;
-                access_rdata <= access_rdata | (status_read ? {24'b0, answer_status} : answer_data);
-            end
+        end else begin
+            access_done <= valid_top_access | (!access_valid && shard_pending != 0 && remaining == 0);
+        end
+    end
+
+    // The read data keeps its value over a core reset, so that the register
+    // port, which sees the reset a little later, never loads a cleared value.
+    always_ff @(posedge core_clk) begin
+        if (access_valid && (status_access || shard_access)) begin
+            access_rdata <= '0;
+        end else if (access_valid) begin
+            access_rdata <= top_read_data;
+        end else if (shard_pending != 0) begin
+            access_rdata <= access_rdata | (status_read ? {24'b0, answer_status} : answer_data);
         end
     end
 

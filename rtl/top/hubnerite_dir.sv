@@ -216,7 +216,6 @@ module hubnerite_dir
         .reg_clk                  (reg_clk),
         .core_clk                 (core_clk),
         .core_rst_n               (hub_rst_n),
-        .register_core_rst_n      (register_core_rst_n),
         .request                  (request),
         .request_write            (request_write),
         .request_addr             (request_addr),

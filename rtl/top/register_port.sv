@@ -62,6 +62,11 @@ module register_port (
     // A core reset drops the request of an access that has no csr_ack yet.
     // The initiator still holds csr_req, so the access starts again once the
     // core side is out of reset, and a write acts on the reset registers.
+    // core_rst_n falls asynchronously, so each flop that it reaches may
+    // decide differently at one edge. Every mix is safe. request falls
+    // either way, csr_rdata loads without it, csr_ack in IDLE ends the
+    // access as the initiator drops csr_req, and RELEASE without csr_ack
+    // waits for the acknowledge to fall and starts the access again.
     always_ff @(posedge reg_clk) begin
         if (!rst_n) begin
             state     <= IDLE;
@@ -72,20 +77,22 @@ module register_port (
             csr_ack <= 1'b0;
             case (state)
                 IDLE: begin
+                    request <= start;
                     if (start) begin
-                        state   <= REQUEST;
-                        request <= 1'b1;
+                        state <= REQUEST;
                     end
                 end
                 REQUEST: begin
+                    if (acknowledge) begin
+                        csr_rdata <= read_data;
+                    end
                     if (!core_rst_n) begin
                         state   <= IDLE;
                         request <= 1'b0;
                     end else if (acknowledge) begin
-                        state     <= RELEASE;
-                        request   <= 1'b0;
-                        csr_ack   <= 1'b1;
-                        csr_rdata <= read_data;
+                        state   <= RELEASE;
+                        request <= 1'b0;
+                        csr_ack <= 1'b1;
                     end
                 end
                 default: begin

@@ -6,7 +6,6 @@ module register_sync (
     input  logic        reg_clk,
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        register_core_rst_n,
 
     // reg_clk side
     input  logic        request,
@@ -36,11 +35,9 @@ module register_sync (
         .data_out (request_synchronized)
     );
 
-    // Cleared by the core reset, so that no acknowledge of an access that
-    // the reset undid is still in the synchronizer when the port restarts.
     sync_cell u_acknowledge_sync (
         .clock    (reg_clk),
-        .clear_n  (register_core_rst_n),
+        .clear_n  (1'b1),
         .data_in  (acknowledge),
         .data_out (acknowledge_synchronized)
     );

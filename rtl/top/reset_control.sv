@@ -66,9 +66,8 @@ module reset_control (
     );
 
     // The core reset as the register port sees it. It falls with core_rst_n,
-    // before the hub's branch clears the core side of the handshake, so the
-    // port never completes an access with data or a write that the reset
-    // is about to clear.
+    // so the port stops an access without csr_ack before the hub's branch
+    // clears the registers that the access wrote.
     sync_cell u_register_core_sync (
         .clock    (reg_clk),
         .clear_n  (core_rst_n),
