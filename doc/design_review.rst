@@ -9,7 +9,10 @@ The architecture was reviewed against the requirements before design
 work. Each fault was shown with a concrete failing case, and the
 architecture was then fixed. Findings R1 to R10 come from that review.
 Findings S1 to S4 are faults of the same kind found later, by reading the
-microarchitecture, and S5 to S7 by cases run against the RTL. The fixes are part of the design specification and of
+microarchitecture, and S5 to S7 by cases run against the RTL. The fixes of
+S5 and S7 changed the architecture, so they were reviewed in the same way,
+against the requirements and the plan alone. Findings V1 to V8 come from
+that review. The fixes are part of the design specification and of
 the RTL.
 
 The findings are listed in the following table. The status column gives
@@ -235,6 +238,76 @@ section 2.
        response credits.
      - test=workload, with the mix of section 14.4.
      - passed
+   * - V1
+     - With 16 class 0 slots the shard's netlist fills the fixed core to
+       59.9%, past the 58% at which its floorplan stops.
+     - high
+     - 8 class 0 slots (57.7% at floorplan).
+     - make signoff, run 22, shard floorplan
+     - see section 2
+   * - V2
+     - Two more response buffer entries for each of the eight shards add
+       about 2,300 cells to the top, past its 30,000 counted cells.
+     - medium
+     - 3 response credits and a 3-entry buffer.
+     - top sign-off, size check, run 22
+     - see section 2
+   * - V3
+     - The shift-register class 0 queue decodes every slot's load select
+       from the late pop; at 16 slots the queue's own path grew by 113 ps
+       in synthesis.
+     - medium
+     - 8 slots; the placed and routed shard's slack is the check.
+     - shard sign-off, run 22
+     - see section 2
+   * - V4
+     - core_rst_n reaches the register port's flops asynchronously, so at
+       one edge csr_ack may rise while part of csr_rdata keeps the old
+       value, or state and csr_ack disagree.
+     - medium
+     - csr_rdata loads on the acknowledge alone, IDLE drives the request
+       low unless it starts an access, and every mix of state and csr_ack
+       ends in a completed or a restarted access.
+     - reasoning over each mix, written in register_port. No simulation
+       reaches a metastable edge.
+     - not testable by simulation
+   * - V5
+     - The reset reaches the port up to about 1.5 ns after core_rst_n
+       falls. Had the core side's read data been cleared before that,
+       the port could load a cleared value with csr_ack.
+     - medium
+     - The core side's read data register has no reset. An access
+       acknowledged within that window may have been done before the
+       reset (interface specification, section 9.1).
+     - test=reset_core, the reset at each core_clk cycle of a read and a
+       write
+     - passed
+   * - V6
+     - A clear on the acknowledge synchronizer gives a flop with no scan
+       twin, which stops the top's scan step.
+     - medium
+     - No clear there; the core side's acknowledge is low long before the
+       port restarts.
+     - make signoff, run 22, top scan step
+     - see section 2
+   * - V7
+     - test=workload runs one seed, and the sizing's margin over the
+       backlog bar was shown on that seed alone.
+     - low
+     - Seeds 1 to 12 were run once against the chosen sizing (99.1% to
+       99.8% carried, backlogs of 39 to 96 against the bar of 128). The
+       bench still runs seed 1 only.
+     - test=workload
+     - passed at seed 1
+   * - V8
+     - The plan still named register_sync as the only crossing and one
+       reset synchronizer for each domain, and gave no cut-off for an
+       access acknowledged as the reset falls.
+     - low
+     - Design specification sections 8.1 and 9, interface specification
+       section 9.1.
+     - reading of the documents
+     - done
 
 2. Runs
 =======
