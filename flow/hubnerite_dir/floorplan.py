@@ -26,7 +26,7 @@ CHANNEL        = 10.80    # between shards, at most 12 um
 QUARTER_GAP    = 5.40     # south-east shards to the crypto quarter
 HUB_MINIMUM    = 10.80    # height of each tier of the hub strip
 PORT_UTIL      = 0.40     # target utilization of the port tier
-CENTRE_UTIL    = 0.22     # target utilization of the centre tier, for its wires
+CENTRE_UTIL    = 0.23     # target utilization of the centre tier, for its wires
 CENTRE_SHARE   = 0.50     # centre tier width over core width, at most
 
 # The outline is fixed for chip integration: bounding box of the L in um.
