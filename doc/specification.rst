@@ -785,8 +785,8 @@ and stops when the shard or the synthesized area no longer fits it.
 With the placed shard's outline of 111.24 x 118.53 um and channels of
 10.8 um, the west arm is 2 x 111.24 + 10.8 = 233 um wide and
 3 x 118.53 + 2 x 10.8 = 377 um tall. The hub strip along the south edge
-holds a port tier of 10.8 um under the pins and a centre tier of 89.64 um.
-The centre tier is sized for 22% utilization, because the crossbars' buses
+holds a port tier of 10.8 um under the pins and a centre tier of 88.29 um.
+The centre tier is sized for 23% utilization, because the crossbars' buses
 meet there. Sized for its cells alone (45%, 43.74 um), the tier left 21,207
 gcells of overflow in the top's global route (run 07). The die is
 492.48 x 487.62 um, a bounding box of 240,143 um2 and an L of 180,107 um2,

@@ -22,8 +22,20 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The figures
-below come from run 21 (runs/21_repair_margin.rst), whose repair-stage
+The design is not signed off, and no release has been made. The RTL
+changed after run 21, at commits c754fac and e3a3b11: a register access
+over a core reset is now run again after the release, a class 0 message
+with a bad opcode that matches a table entry waits in its line's queue,
+and each shard's class 0 queue holds 8 messages with 3 response credits,
+so that the full load of the design specification, section 14.4, is
+carried (test=workload: 2.64 of 2.65 offered requests per cycle, against
+2.41 of 2.66 before). The testbench passes on that RTL and CI passed at
+e3a3b11. Run 22, `make signoff` of the new RTL from an empty build folder,
+is in progress; until its record lands, the layout figures below are
+run 21's, on the RTL before the change. The routed top is now also held
+to its floorplan (`check-floorplan-top-final` in `make signoff`).
+
+The figures below come from run 21 (runs/21_repair_margin.rst), whose repair-stage
 setting is that of commit 8706950: the repair stage on the routed top at
 a 12 ps hold margin, and every stage after it, run with `make signoff` in
 a copy of run 20's build (runs/20_clock_parasitics.rst), where the shard
