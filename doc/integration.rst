@@ -91,7 +91,7 @@ reg_clk    100 MHz (10 ns),           100 MHz (10 ns)             west
 Both clocks are timed with 35 ps of setup and 8 ps of hold uncertainty. No
 phase relation between them is needed, because the block crosses between
 them only in its register port synchronizers. The block builds its own
-clock trees, including its clock gates (120 at the top and 15 in each
+clock trees, including its clock gates (128 at the top and 15 in each
 shard) and the trees inside the eight shards. Its insertion delay from each clock pin is given by its
 Liberty view, and the chip's tree must balance the chip registers that
 talk to the block against that delay. The mean core_clk arrival at the

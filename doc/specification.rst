@@ -631,8 +631,8 @@ port clock                                  port   8      core_clk
 ingress queue entry                         entry  64     port clock
 output port data register                   port   8      port clock
 crossbar output register fields             shard  8      slice clock
-response buffer entry                       entry  16     slice clock
-Top in total                                       120
+response buffer entry                       entry  24     slice clock
+Top in total                                       128
 shard unit                                  unit   7      shard clock
 SRAM way                                    way    8      shard clock
 Each shard in total                                15
