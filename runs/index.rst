@@ -48,6 +48,8 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 20   top, repair stage on            GDS         +4.7     0         -3.2    0         0      8,232     6499ac3
 21   shard, make signoff             GDS         +19.5    0         +7.7    0         0      4,111     98cd41d
 21   top, repair hold margin 12 ps   GDS         +15.1    0         +7.1    0         0      8,240     8706950
+22   shard, mended RTL               GDS         +19.5    0         +8.3    0         0      4,217     ecc42b4
+22   top, mended RTL                 GDS         +21.8    0         +6.3    0         0      8,498     ecc42b4
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the

@@ -524,9 +524,6 @@ def check_top(block, report, settings, plan):
         wire = net.getWire()
         if wire is None:
             continue
-        box = wire.getBBox()
-        if box is None or not overlaps(box_um(block, box), inner):
-            continue
         if any(overlaps(box_um(block, shape.getBox()), inner) for shape in wire_shapes(wire)):
             wires.append(net.getName())
     pins = [bterm.getName() for bterm in block.getBTerms()

@@ -14,7 +14,7 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 21, the final report's routing picture): the eight
+The routed top (run 22, the final report's routing picture): the eight
 shards in an L, the hub along the south edge with the pipeline ports under
 it, the register port and test pins on the west edge beside the hub, and
 the crypto quarter empty at the north-east. The routed shard is
@@ -22,81 +22,49 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The RTL
-changed after run 21, at commits c754fac and e3a3b11: a register access
-over a core reset is now run again after the release, a class 0 message
-with a bad opcode that matches a table entry waits in its line's queue,
-and each shard's class 0 queue holds 8 messages with 3 response credits,
-so that the full load of the design specification, section 14.4, is
-carried (test=workload: 2.64 of 2.65 offered requests per cycle, against
-2.41 of 2.66 before). The testbench passes on that RTL and CI passed at
-e3a3b11. Run 22, `make signoff` of the new RTL from an empty build folder,
-is in progress; until its record lands, the layout figures below are
-run 21's, on the RTL before the change. The routed top is now also held
-to its floorplan (`check-floorplan-top-final` in `make signoff`).
+The design is not signed off, and no release has been made. The figures
+below come from run 22 (runs/22_mended_rtl.rst), one `make signoff` with
+`--record` from an empty build folder at commit ecc42b4, with the RTL of
+commit e3a3b11. That RTL runs a register access again after a core reset,
+queues a class 0 message with a bad opcode behind its line's waiters, and
+carries the full load of the design specification, section 14.4, with
+8 class 0 slots in each shard and 3 response credits (test=workload: 2.64
+of 2.65 offered requests per cycle, 2.41 of 2.66 before). CI passed at
+e3a3b11.
 
-The figures below come from run 21 (runs/21_repair_margin.rst), whose repair-stage
-setting is that of commit 8706950: the repair stage on the routed top at
-a 12 ps hold margin, and every stage after it, run with `make signoff` in
-a copy of run 20's build (runs/20_clock_parasitics.rst), where the shard
-and the top up to detailed route were reused by the content of their
-inputs. Neither run is a `make signoff` from an empty build folder.
-Commit 6719849 changed only comments in the tree's and the repair stage's
-scripts, but stages rerun on their inputs' content, so `make` at the head
-rebuilds the top from its clock tree. The
-shard ends `signoff` with SIGNOFF PASS. The top's global route ends with
-no overflow, and detailed route and the repair stage with no violation.
+The shard ends `signoff` with SIGNOFF PASS. The top ends with SIGNOFF
+FAIL: setup (+21.8 ps) and hold (+6.3 ps) are met at every corner in both
+modes, and drc, lvs, ir, gatesim and equiv pass, but the rtl check pairs
+few registers of the RTL with the final netlist and fails (cause not
+read). The top's misses, each in `signoff/pending` with its figure:
 
-Run 20 found the cause of run 19's hold miss: the tree's double-spacing
-rule on 345 upper clock nets, which no estimate counts, so extraction made
-those branches up to 68 ps earlier at FF than global route had read them.
-The rule is now taken off every clock net after the tree, global route
-reads layer values fitted to the extraction, and the repair stage on the
-routed top runs by default, with hold repair on the extraction and no
-design repair. Run 21 raised the stage's hold margin to cover the 8.3 ps
-between its own reading and the extraction after its reroute.
-
-In the top's sign-off of run 21, setup and hold are met at every corner
-in both modes (run 19: -2.9 ps and -39.1 ps), clock-pin slew is met, and
-the static drop passes. Slack fails only because its hold row in
-`signoff/pending` no longer has a miss under it (the row is since
-removed); electrical and clocks are open on their pending rows.
-`signoff run --only slack,clocks,electrical` on run 21's build with the
-new rows gives slack PASS and clocks and electrical OPEN; the whole
-sign-off has not been run again with them. CI (`bash .ci/run` in a clean
-clone with an empty HOME) passed at commit 7a88b2d.
-
-The top misses, each in `signoff/pending` with its figure:
-
-- slew, 21 pins at SS (worst 0.433 ns against 0.32), mostly the inputs of
-  long-wire buffers fed from the hub across a shard;
-- port skew at SS, 153.4 ps on 65 of 1,079 port registers (at TT and FF
+- rtl, 536 of 569 outputs differ, with most registers unpaired, while the
+  final netlist passes the bench and is proved equal to the synthesized
+  one;
+- slew, 20 pins at SS (worst 0.377 ns against 0.32), a clock leaf buffer
+  and long-wire buffers;
+- port skew, 136.1 ps at SS on 110 of 1,080 port registers (at TT and FF
   only shard 5's reset branch register is over);
-- flat timing, setup -2.3 ps at SS on one path from the response
-  crossbar into shard 6's output clock gate enable, which sign-off, timing
-  the shard by its Liberty view, does not see.
+- the routed top's floorplan check (run by `make signoff` since this
+  run), 'hub units in their boxes': 913 of 1,534 cells of the register
+  unit inside its box, against 90%; the quarter, pins and channels pass.
 
-The four-state, clock gating, scan shift, design share, power ratio and
-IR drop checks pass.
+Flat timing now passes (setup +19.4 ps, hold +1.8 ps). The four-state,
+clock gating, scan shift, design share, power ratio and IR drop checks
+pass. The routed-top floorplan check crashed in run 22 and was mended at
+the head; its figures come from running it by hand on run 22's database.
 
-Hold has had six attempts and is now met. Slew has had three and port
-skew two; run 20's tree, on the fitted clock wire value, widened the
-spread at SS.
+RTL freeze stood at commit 84c6534; the RTL changes above were made
+against the frozen outline, which still holds: an L in a 492.48 x 487.62
+um bounding box (240,143 um2), with the north-east quarter left for the
+crypto block. The shard's core is fixed with it at 106.92 x 114.21 um,
+which the new netlist fills to 57.7%.
 
-RTL freeze stands at commit 84c6534. The top's outline is fixed: an L in a
-492.48 x 487.62 um bounding box (240,143 um2), with the north-east quarter
-left for the crypto block. The shard's core is fixed with it at
-106.92 x 114.21 um.
-
-The next work: the long-wire buffers' input nets across the shards, the
-port registers' window at SS, the shard-edge setup path that flat timing
-shows (the repair stage's delay cells on shard inputs are the first
-suspect, not yet read), the clock nets' capacitance, which global route
-still reads 1.22 times the extraction, then `make signoff` from an empty
-build folder for release 1.0.
+The next work: the rtl pairing, the register unit's box, slew and port
+skew, then `make signoff` again for release 1.0.
 
 The table gives each target with its figure and the run that measured
-it.
+it. Rows that name run 21 or earlier were not measured again in run 22.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -105,38 +73,38 @@ it.
 | Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 21 | met |
 | Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 to 21 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off and design share, runs 16 to 21 | met |
-| Shard utilization at the start | 54% | 56.6% in the fixed core, with one flop per RTL register (56.7% final) | floorplan, and design share of run 21 | over, a stated deviation forced by the fixed outline |
-| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, runs 16 to 21 | met |
-| Shard hold slack at FF, extracted | 0 ps | +7.7 ps | shard sign-off, runs 16 to 21 | met |
+| Shard utilization at the start | 54% | 57.7% in the fixed core, with one flop per RTL register | floorplan, run 22 | over, a stated deviation forced by the fixed outline |
+| Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, run 22 | met |
+| Shard hold slack at FF, extracted | 0 ps | +8.3 ps | shard sign-off, run 22 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 21 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 21 | met |
 | Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 21 | met |
 | Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,111 final | top sign-off and design share, run 21 | met |
 | Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in runs 20 and 21) | met |
-| Top setup and hold after the clock tree | 0 ps | +37.1 ps SS, +14.3 ps FF (the tree's own repair, fitted clock wire value) | run 20 (reused in run 21) | met at that stage |
-| Top global route | no overflow | none after the first route and after every repair | run 20 (reused in run 21) | met |
-| Top detailed route | no violation | none left, 41 minutes on 12 threads | run 20 (reused in run 21) | met |
-| Top repair on the routed database | runs to its end | 272 hold delay cells, 16 on shard pins, 6 cells resized; 0 violations left, 32 minutes on 12 threads | run 21 | met |
-| Top setup slack at SS, extracted | 0 ps | +15.1 ps | top sign-off, run 21 | met |
-| Top hold slack at FF, extracted | 0 ps | +7.1 ps, both modes | top sign-off, run 21 | met |
-| Top slew and capacitance | Liberty and SDC limits | 21 slew pins at SS (worst 0.433 ns), no capacitance pin | top sign-off, run 21 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 153.4 ps at SS on 65 of 1,079 port registers (worst the reset branch register of shard 5; at TT and FF that register alone); clock-pin slew met | top sign-off, run 21 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (a hold pending row with nothing under it, since removed), clocks and electrical open | top sign-off, run 21 | open |
+| Top setup and hold after the clock tree | 0 ps | +52.0 ps SS, +2.5 ps FF | run 22 | met at that stage |
+| Top global route | no overflow | none; 294 hold buffers | run 22 | met |
+| Top detailed route | no violation | none left, 53 minutes on 12 threads | run 22 | met |
+| Top repair on the routed database | runs to its end | 183 hold delay cells, none on shard pins; 0 violations left, 28 minutes on 12 threads | run 22 | met |
+| Top setup slack at SS, extracted | 0 ps | +21.8 ps | top sign-off, run 22 | met |
+| Top hold slack at FF, extracted | 0 ps | +6.3 ps, both modes | top sign-off, run 22 | met |
+| Top slew and capacitance | Liberty and SDC limits | 20 slew pins at SS (worst 0.377 ns), no capacitance pin | top sign-off, run 22 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 136.1 ps at SS on 110 of 1,080 port registers; clock-pin slew met | top sign-off, run 22 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; rtl fails; clocks and electrical open | top sign-off, run 22 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
 | Block cells, placed (planned 215,000) | none | 276,519: the top's 47,111 final cells and 8 x 28,676 of the shard | design share, run 21 | over the plan, within both levels' size limits |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.7% of 65.8 mW; no SRAM enabled | power ratio on both final netlists, run 21 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.6% | power ratio on both final netlists, run 21 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.26% VDD, 0.32% VSS; top 0.99% VDD, 1.17% VSS; sum 1.24% VDD, 1.49% VSS | IR drop own check, run 21 | met |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 4.9% of 76.97 mW; no SRAM enabled | power ratio on both final netlists, run 22 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 22 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.25% on both; sum 1.52% VDD, 1.50% VSS | IR drop own check, run 22 | met |
 | Static IR drop in sign-off, full load | top's share 1.6% | VDD 1.24%; VSS 1.42% (9.97 mV) | sign-off ir, run 21 | met |
-| Flat timing across both levels | no setup or hold miss | setup -2.3 ps at SS on one path into shard 6's output clock gate enable; hold +2.4 ps at FF | flat timing, run 21 | open |
+| Flat timing across both levels | no setup or hold miss | setup +19.4 ps, hold +1.8 ps | flat timing, run 22 | met |
 | SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 21 | met |
-| Scan shift, both final netlists | every chain shifts | shard 4 chains, 806 bits; top 37 chains, 41,540 bits; none wrong | scan shift, run 21 | met |
+| Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 22 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 21).
+netlist in all eight places (run 22).
 
 ## Tools
 
