@@ -99,7 +99,17 @@ The routed-top floorplan check first crashed on the routed database (the
 net bounding box that it read is an optional value in the Python binding);
 the script now reads each net's segments, and the figures above come from
 running it again by hand on run 22's database after make signoff ended.
-Every fault target of the own checks passed.
+In make signoff, check-floorplan-top-final and its fault target failed
+on that crash. Every other own check and fault target passed.
+
+Mutants: top 26 of 30 and 19 of 20 in control logic; survivors include
+u_shard0.u_output.active stuck at 1 and the response buffer's
+buffer_not_empty inverted, both clock-enable faults that only the clock
+gating check sees. Shard 28 of 30 and 17 of 20. No better test was
+written for them in this run.
+
+The routed pictures of both levels are runs/pictures/top_routed.png and
+runs/pictures/shard_routed.png (run 22, the final report's routing view).
 
 Not done
 ========

@@ -70,16 +70,16 @@ it. Rows that name run 21 or earlier were not measured again in run 22.
 |---|---|---|---|---|
 | Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 21 | met |
 | Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 21 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 27 of 30, 19 of 20; 99.6% lines, 99.3% branches | top sign-off, run 21 | met |
-| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 26 of 30, 17 of 20; 99.7% lines, 99.5% branches | shard sign-off, runs 16 to 21 | met |
-| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 29,953 synthesized, 28,676 placed | shard sign-off and design share, runs 16 to 21 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 19 of 20; coverage passes (figures in the sign-off report, not copied) | top sign-off, run 22 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; coverage passes | shard sign-off, run 22 | met |
+| Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,597 synthesized, 28,854 placed | shard sign-off and design share, run 22 | met |
 | Shard utilization at the start | 54% | 57.7% in the fixed core, with one flop per RTL register | floorplan, run 22 | over, a stated deviation forced by the fixed outline |
 | Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, run 22 | met |
 | Shard hold slack at FF, extracted | 0 ps | +8.3 ps | shard sign-off, run 22 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 21 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 21 | met |
 | Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 21 | met |
-| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 27,952 counted (31,339 synthesized with buffers), 47,111 final | top sign-off and design share, run 21 | met |
+| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,412 counted (31,955 synthesized with buffers), 47,640 final | top sign-off and design share, run 22 | met |
 | Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in runs 20 and 21) | met |
 | Top setup and hold after the clock tree | 0 ps | +52.0 ps SS, +2.5 ps FF | run 22 | met at that stage |
 | Top global route | no overflow | none; 294 hold buffers | run 22 | met |
@@ -91,13 +91,13 @@ it. Rows that name run 21 or earlier were not measured again in run 22.
 | Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 136.1 ps at SS on 110 of 1,080 port registers; clock-pin slew met | top sign-off, run 22 | open |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; rtl fails; clocks and electrical open | top sign-off, run 22 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Block cells, placed (planned 215,000) | none | 276,519: the top's 47,111 final cells and 8 x 28,676 of the shard | design share, run 21 | over the plan, within both levels' size limits |
+| Block cells, placed (planned 215,000) | none | 278,472: the top's 47,640 final cells and 8 x 28,854 of the shard | design share, run 22 | over the plan, within both levels' size limits |
 | Idle standard-cell power | at most 15% of full load, no SRAM enabled | 4.9% of 76.97 mW; no SRAM enabled | power ratio on both final netlists, run 22 | met |
 | Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 22 | met |
 | Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.25% on both; sum 1.52% VDD, 1.50% VSS | IR drop own check, run 22 | met |
-| Static IR drop in sign-off, full load | top's share 1.6% | VDD 1.24%; VSS 1.42% (9.97 mV) | sign-off ir, run 21 | met |
+| Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV) | sign-off ir, run 22 | met |
 | Flat timing across both levels | no setup or hold miss | setup +19.4 ps, hold +1.8 ps | flat timing, run 22 | met |
-| SLVT share | at most 35% of cells | shard 0.7%, top 1.5% (both final) | design share, run 21 | met |
+| SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 22 | met |
 | Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 22 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
