@@ -29,14 +29,16 @@ commit e3a3b11. That RTL runs a register access again after a core reset,
 queues a class 0 message with a bad opcode behind its line's waiters, and
 carries the full load of the design specification, section 14.4, with
 8 class 0 slots in each shard and 3 response credits (test=workload: 2.64
-of 2.65 offered requests per cycle, 2.41 of 2.66 before). CI passed at
-e3a3b11.
+of 2.65 offered requests per cycle, 2.41 of 2.66 before). CI (`bash .ci/run` in a clean clone with an empty
+HOME) passed at e3a3b11 and at 5c3b888.
 
 The shard ends `signoff` with SIGNOFF PASS. The top ends with SIGNOFF
 FAIL: setup (+21.8 ps) and hold (+6.3 ps) are met at every corner in both
 modes, and drc, lvs, ir, gatesim and equiv pass, but the rtl check pairs
 few registers of the RTL with the final netlist and fails (cause not
-read). The top's misses, each in `signoff/pending` with its figure:
+read). The top's misses, each in `signoff/pending` with its figure
+(`signoff run --only electrical,clocks,rtl` on run 22's build gives all
+three OPEN on these rows):
 
 - rtl, 536 of 569 outputs differ, with most registers unpaired, while the
   final netlist passes the bench and is proved equal to the synthesized
