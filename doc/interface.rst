@@ -57,7 +57,8 @@ Every input is sampled on the rising edge of its clock and every output is
 driven from a register, except scan_out in shift mode. pipe_rsp_data is 0
 after a core reset and holds the last response while pipe_rsp_valid is
 low. csr_rdata is 0 after a register port reset and changes only in a
-cycle in which csr_ack is high.
+cycle in which csr_ack is high, or at the reg_clk edge at which a core
+reset stops an access (section 9.1).
 
 2.2 Partition ports
 -------------------
