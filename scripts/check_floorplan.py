@@ -45,6 +45,7 @@ SHARD_CHANNEL     = 12.0
 PIPELINES         = 8
 EDGE_TOLERANCE    = 0.5
 HUB_INSIDE        = 0.90     # share of a hub unit's cells inside its box
+LONG_WIRE_BUFFER  = re.compile(r"(^|/)wire\d+$")
 ODB_HEADER        = b"EHTABDAN"
 STRAP_LENGTH      = 2.0
 
@@ -535,21 +536,30 @@ def check_top(block, report, settings, plan):
 
     # Port registers under their pins, crossbars, queues and counters at the
     # centre
+    # The long-wire buffers that repair adds inside a unit's hierarchy
+    # (wireN) stand along nets that leave the unit, such as the register
+    # unit's buses to every shard, so they are not counted as its cells.
     members = {}
     for inst in standard_cells(block):
+        if LONG_WIRE_BUFFER.search(inst.getName()):
+            continue
         unit = hub_unit(inst.getName())
         if unit is not None:
             members.setdefault(unit_box(unit), []).append(inst)
     outside = []
+    shares = []
     for name, box in plan["hub"]["boxes"].items():
         cells = members.get(name, [])
         zone = (box[0] - 1.0, box[1] - 1.0, box[2] + 1.0, box[3] + 1.0)
         inside = sum(1 for inst in cells if inst.isPlaced() and covers(zone, box_um(block, inst.getBBox())))
         if not cells or inside < HUB_INSIDE * len(cells):
             outside.append(f"{name} {inside} of {len(cells)}")
+        elif cells:
+            shares.append((inside / len(cells), f"{name} {inside} of {len(cells)}"))
     report.check(not outside, "hub units in their boxes",
                  "; ".join(outside) if outside else
-                 f"at least {HUB_INSIDE:.0%} of each unit's cells inside its box, {len(members)} units")
+                 f"at least {HUB_INSIDE:.0%} of each unit's cells inside its box, {len(members)} units, "
+                 f"fewest {min(shares)[1]}")
 
     # Pipeline pins south in pipeline order
     previous = None
