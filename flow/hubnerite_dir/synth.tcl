@@ -16,8 +16,16 @@ proc dfflibmap { args } {
   # Single clock flops with no asynchronous reset. The reset branches, the
   # synchronizers and the register port's crossing keep their polarity.
   set flops {t:$_DFF_P_ t:$_DFFE_PP_ t:$_DFFE_PN_ t:$_SDFF_* t:$_SDFFE_* t:$_SDFFCE_*}
+
+  # The crossing's read data keeps its polarity too, because no reset sets
+  # it. The rtl check starts such a register at 0 in both the RTL and the
+  # netlist, so an inverted copy would start at the opposite value.
+  set unreset {control_registers*/c:access_rdata* c:u_control_registers.access_rdata* %u}
+  select -assert-count 32 {*}$unreset
+
   select -set inverted {*}$flops %u %u %u %u %u a:keep %d \
-    c:*first_stage* %d c:*_sync.data_out* %d c:u_register_sync.* %d c:u_register_port.* %d
+    c:*first_stage* %d c:*_sync.data_out* %d c:u_register_sync.* %d c:u_register_port.* %d \
+    {*}$unreset %d
   set names [tee -q -s result.string select -list @inverted]
   puts "Flops stored inverted: [llength [split [string trim $names] \n]]"
 
