@@ -17,9 +17,10 @@ proc dfflibmap { args } {
   # synchronizers and the register port's crossing keep their polarity.
   set flops {t:$_DFF_P_ t:$_DFFE_PP_ t:$_DFFE_PN_ t:$_SDFF_* t:$_SDFFE_* t:$_SDFFCE_*}
 
-  # The crossing's read data keeps its polarity too, because no reset sets
-  # it. The rtl check starts such a register at 0 in both the RTL and the
-  # netlist, so an inverted copy would start at the opposite value.
+  # The crossing's read data keeps its polarity too. No reset sets it, and
+  # stored inverted it started at the opposite value to the RTL's in the
+  # rtl check, which then paired few of the top's registers. The queues'
+  # data words have no reset either, and pair when inverted.
   set unreset {control_registers*/c:access_rdata* c:u_control_registers.access_rdata* %u}
   select -assert-count 32 {*}$unreset
 
