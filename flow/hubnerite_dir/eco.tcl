@@ -62,6 +62,51 @@ for {set round 0} {$round < 3} {incr round} {
 }
 lappend summary "repair  $guarded delay cells on shard pins for hold"
 
+# Slew on long routed wires
+# Detailed route puts some long nets partly on M2 and M3, and their
+# extracted slew then exceeds what global route's estimate promised (20
+# pins in run 22, up to 0.377 ns against 0.32). Each such net gets one
+# buffer halfway between its driver and its loads, of the driver's own
+# master where that is a buffer, so that a clock net keeps a clock cell.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if { [regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name] } {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+if { [sta::max_slew_violation_count] > 0 && [dict size $slew_nets] == 0 } {
+  error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if { [llength $driver] != 1 || [llength $loads] == 0 } {
+    continue
+  }
+  set driver_master [get_property [get_cells -of_objects $driver] ref_name]
+  set master [expr {[string match "BUF*" $driver_master] ? $driver_master : "BUFx12f_ASAP7_75t_L"}]
+  set driver_xy [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+  set load_x 0
+  set load_y 0
+  foreach load $loads {
+    set xy [[[sta::sta_to_db_pin $load] getInst] getLocation]
+    set load_x [expr {$load_x + [lindex $xy 0]}]
+    set load_y [expr {$load_y + [lindex $xy 1]}]
+  }
+  set count [llength $loads]
+  set x [expr {([lindex $driver_xy 0] + $load_x / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {([lindex $driver_xy 1] + $load_y / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
+  insert_buffer -buffer_cell $master -net $net -location [list $x $y] \
+    -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+  incr slew_buffers
+}
+lappend summary "repair  $slew_buffers buffers on [dict size $slew_nets] nets over the slew limit"
+
 # Legalize new and resized cells only
 set locked {}
 set touched_nets {}
