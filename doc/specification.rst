@@ -1217,14 +1217,22 @@ elsewhere, so that the retried message must recall its owner, and once
 with a stray acknowledgement to the retried set 2 to 5 cycles behind,
 which must be answered after the retried hit (section 5).
 
-The sign-off command's mutants check catches 27 of 30 mutants in its full
-draw and 19 of 20 in control logic, and the runs cover 99.6% of the RTL's
-lines and 99.3% of its branches (run record 11). The shard's configuration
-draws its mutants from the shard's modules alone and catches 26 of 30 and
-17 of 20 (run record 06). Its surviving mutants keep busy high, which only
-holds the shard's clock gate open, or leave a field unreset that is
-written before it is read, or make a victim search fail that Issue does
-not allow.
+The sign-off command's mutants check catches 26 of 30 mutants in its full
+draw and 19 of 20 in control logic, and the runs cover 99.8% of the RTL's
+lines and 99.7% of its branches (run record 22). The shard's
+configuration draws its mutants from the shard's modules alone and
+catches 28 of 30 and 17 of 20, and covers all of the shard's lines and
+branches. The survivors fall in three groups, and no
+test of the sign-off testbench can catch them without failing on the
+design itself:
+
+- four change only a clock gate (top 12, 20, 24 and 100), which holds a
+  shard's or a slice's clock open or closes it where another enable term
+  keeps it running, and no port or register shows;
+- five leave one entry of a field unreset that is always written before
+  it is read (top 27, shard 17, 27, 99 and 103);
+- one makes a victim search fail that Issue does not allow (shard 100),
+  which the testbench's assertions reject on the design first.
 
 The one-access-per-edge rule of the SRAMs is asserted in lookup_pipeline
 (section 3.2), and the assertions are active in every run. The SRAM model
@@ -1271,10 +1279,11 @@ later core reset       all 24               CONTROL[0] set before it, then
 One ACQUIRE goes to each shard in turn, from pipeline (s + 3) mod 8. The
 check passes on the RTL in 2,918 core cycles. make clock-gating-fault
 plants the faults of tests/cases/clock_gating_faults.tsv in copies of the
-RTL and needs each one to fail. They are the five mutants of the sign-off
-draws that only change a clock gate (top 20, 24 and 99, shard 4 and 110)
-and a renamed u_shard3, which stops the build at its probe. The sign-off
-command's mutants check does not run this testbench, and those five stay
+RTL and needs each one to fail. They cover the mutants of the sign-off
+draws that only change a clock gate (top 12, 20, 24 and 100 of run record
+22), with shard 0's busy held high alone as top 12 acts, and a renamed
+u_shard3, which stops the build at its probe. The sign-off command's
+mutants check does not run this testbench, and those mutants stay
 survivors in its draws. The pin clocks are probed at the shards' core_clk
 pins, whose names a netlist keeps. The slice and port clocks are nets of
 the top's RTL, which a flattened netlist need not keep, so the check runs
