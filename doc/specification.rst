@@ -1229,8 +1229,9 @@ design itself:
 - four change only a clock gate (top 12, 20, 24 and 100), which holds a
   shard's or a slice's clock open or closes it where another enable term
   keeps it running, and no port or register shows;
-- five leave one entry of a field unreset that is always written before
-  it is read (top 27, shard 17, 27, 99 and 103);
+- five change one entry of a field (a reset or a completion that misses
+  it) where the entry is always written again before it is read (top 27,
+  shard 17, 27, 99 and 103);
 - one makes a victim search fail that Issue does not allow (shard 100),
   which the testbench's assertions reject on the design first.
 
