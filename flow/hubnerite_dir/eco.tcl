@@ -27,6 +27,79 @@ foreach inst [$block getInsts] {
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# Port registers clocked early
+# Some leaves under the pipeline ports, whose registers all stand on port
+# paths, reach their registers up to 72 ps ahead of the mean clock arrival
+# at SS (run 22: 107 port registers), past the 5% of the period that port
+# budgets allow. Each such leaf gets a buffer on its output net, and a
+# second one where the first leaves it short. The target lies 10 ps inside
+# the window, because the new nets carry no extracted wire here and the
+# mean moves with the buffers.
+set port_window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set port_target [expr {$port_window - 10.0}]
+set port_cells {}
+foreach pin [get_fanout -from [get_ports {pipe_req_valid* pipe_req_class* pipe_req_data* pipe_rsp_credit*}] \
+               -endpoints_only -flat] {
+  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [get_ports {pipe_req_credit* pipe_rsp_valid* pipe_rsp_data*}] -startpoints_only -flat] {
+  if { [get_cells -quiet -of_objects $pin] ne "" } {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+proc early_leaves { port_cells port_target } {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set total 0.0
+  set leaves {}
+  dict for {pin corners} $arrivals {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    set total [expr {$total + $time}]
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] \
+      [list [dict exists $port_cells [get_full_name [$pin instance]]] $time]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set early {}
+  dict for {net sinks} $leaves {
+    set ports [lsearch -all -inline -index 0 $sinks 1]
+    if { [llength $ports] != [llength $sinks] } {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+    if { $first < $mean - $port_target } {
+      dict set early $net [expr {$mean - $port_target - $first}]
+    }
+  }
+  return [list $mean $early]
+}
+
+set port_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [early_leaves $port_cells $port_target] mean early
+  lappend summary "repair  port skew round $round: mean [format %.1f $mean] ps, [dict size $early] leaves early"
+  if { [dict size $early] == 0 } {
+    break
+  }
+  dict for {net short} $early {
+    set sinks [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set xy [[[sta::sta_to_db_pin $sink] getInst] getLocation]
+      set x [expr {$x + [lindex $xy 0]}]
+      set y [expr {$y + [lindex $xy 1]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set count [llength $sinks]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net] \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name eco_port_clock_$port_buffers -net_name eco_port_clock_net_$port_buffers
+    incr port_buffers
+  }
+}
+lappend summary "repair  $port_buffers clock buffers on leaves of early port registers"
+
 # A net that a repair splits has no parasitics left in the extraction and
 # no estimate either (EST-0027), so the repair reads it as a bare pin load.
 # On run 17's top the design repair here added 35 buffers to
@@ -65,27 +138,40 @@ lappend summary "repair  $guarded delay cells on shard pins for hold"
 # Slew on long routed wires
 # Detailed route puts some long nets partly on M2 and M3, and their
 # extracted slew then exceeds what global route's estimate promised (20
-# pins in run 22, up to 0.377 ns against 0.32). Each such net gets one
-# buffer halfway between its driver and its loads, of the driver's own
-# master where that is a buffer, so that a clock net keeps a clock cell.
+# pins in run 22, up to 0.377 ns against 0.32). The loads over the limit
+# on each such net get one buffer, halfway between the driver and those
+# loads, so that near loads keep their short wire. The buffer takes the
+# driver's master where that is a buffer, so a clock net keeps its cells.
+# The buffered nets are not extracted again here, so the loads are picked
+# against a limit 20 ps under the SDC's.
+set_max_transition 300 [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
-set slew_nets {}
+set slew_loads {}
 foreach line [split $slew_report "\n"] {
-  if { [regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name] } {
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    dict set slew_nets [get_full_name $net] $net
+  if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if { [get_property $pin direction] eq "output" } {
+    set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  } else {
+    set loads [list $pin]
+  }
+  foreach load $loads {
+    dict set slew_loads $net_name [get_full_name $load] $load
   }
 }
-if { [sta::max_slew_violation_count] > 0 && [dict size $slew_nets] == 0 } {
+if { [sta::max_slew_violation_count] > 0 && [dict size $slew_loads] == 0 } {
   error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
 }
+set dbu [$block getDbUnitsPerMicron]
 set slew_buffers 0
-dict for {name net} $slew_nets {
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  if { [llength $driver] != 1 || [llength $loads] == 0 } {
+dict for {net_name loads} $slew_loads {
+  set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
     continue
   }
   set driver_master [get_property [get_cells -of_objects $driver] ref_name]
@@ -93,19 +179,19 @@ dict for {name net} $slew_nets {
   set driver_xy [[[sta::sta_to_db_pin $driver] getInst] getLocation]
   set load_x 0
   set load_y 0
-  foreach load $loads {
+  dict for {load_name load} $loads {
     set xy [[[sta::sta_to_db_pin $load] getInst] getLocation]
     set load_x [expr {$load_x + [lindex $xy 0]}]
     set load_y [expr {$load_y + [lindex $xy 1]}]
   }
-  set count [llength $loads]
-  set x [expr {([lindex $driver_xy 0] + $load_x / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {([lindex $driver_xy 1] + $load_y / $count) / 2.0 / [$block getDbUnitsPerMicron]}]
-  insert_buffer -buffer_cell $master -net $net -location [list $x $y] \
+  set count [dict size $loads]
+  set x [expr {([lindex $driver_xy 0] + $load_x / $count) / 2.0 / $dbu}]
+  set y [expr {([lindex $driver_xy 1] + $load_y / $count) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $master -load_pins [dict values $loads] -location [list $x $y] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
   incr slew_buffers
 }
-lappend summary "repair  $slew_buffers buffers on [dict size $slew_nets] nets over the slew limit"
+lappend summary "repair  $slew_buffers buffers on [dict size $slew_loads] nets over the slew limit"
 
 # Legalize new and resized cells only
 set locked {}
