@@ -239,21 +239,43 @@ global_route -end_incremental -allow_congestion
 # The stage stops unless the route ends clean. The router's own count and
 # the report it writes must agree.
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 1
-set violations [detailed_route_num_drvs]
-set reported 0
-if { [file exists $drc_report] } {
-  set report [open $drc_report]
-  foreach line [split [read $report] "\n"] {
-    if { [string match "violation type:*" $line] } {
-      incr reported
+proc route_violations { drc_report } {
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1 -drc_report_iter_step 1
+  set violations [detailed_route_num_drvs]
+  set nets {}
+  set reported 0
+  if { [file exists $drc_report] } {
+    set report [open $drc_report]
+    foreach line [split [read $report] "\n"] {
+      if { [string match "violation type:*" $line] } {
+        incr reported
+      }
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $report
+  }
+  if { $reported != $violations } {
+    error "eco: detailed route counts $violations violations, $drc_report holds $reported"
+  }
+  return [list $violations [dict keys $nets]]
+}
+
+# A violation that the router cannot clear on its own (run 23: a slew
+# buffer's M2 wire beside a shard's obstruction, 2 markers through 60
+# iterations) gets its nets' wires removed and routed once more.
+lassign [route_violations $drc_report] violations nets
+for {set retry 0} {$violations > 0 && $retry < 2 && [llength $nets] > 0} {incr retry} {
+  foreach name $nets {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  close $report
-}
-if { $reported != $violations } {
-  error "eco: detailed route counts $violations violations, $drc_report holds $reported"
+  lappend summary "route   $violations violations, wires of [join $nets { }] removed and routed again"
+  lassign [route_violations $drc_report] violations nets
 }
 if { $violations > 0 } {
   error "eco: detailed route left $violations violations ($drc_report)"
