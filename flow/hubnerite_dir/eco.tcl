@@ -168,6 +168,23 @@ if { [sta::max_slew_violation_count] > 0 && [dict size $slew_loads] == 0 } {
   error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
 }
 set dbu [$block getDbUnitsPerMicron]
+set shard_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend shard_boxes [list [expr {[$box xMin] / $dbu - 4.0}] [expr {[$box yMin] / $dbu - 4.0}] \
+                              [expr {[$box xMax] / $dbu + 4.0}] [expr {[$box yMax] / $dbu + 4.0}]]
+  }
+}
+proc near_shard { boxes x y } {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if { $x > $x1 && $x < $x2 && $y > $y1 && $y < $y2 } {
+      return 1
+    }
+  }
+  return 0
+}
 set slew_buffers 0
 dict for {net_name loads} $slew_loads {
   set driver [get_pins -of_objects [get_nets $net_name] -filter "direction == output"]
@@ -187,6 +204,27 @@ dict for {net_name loads} $slew_loads {
   set count [dict size $loads]
   set x [expr {([lindex $driver_xy 0] + $load_x / $count) / 2.0 / $dbu}]
   set y [expr {([lindex $driver_xy 1] + $load_y / $count) / 2.0 / $dbu}]
+
+  # A buffer beside a shard's keep-out left an M2 wire that the router
+  # could not space from the shard's obstruction (run 23), so the buffer
+  # moves toward the driver, or else toward the loads, until it stands
+  # clear of every shard.
+  set ends [list [lindex $driver_xy 0] [lindex $driver_xy 1] [expr {$load_x / $count}] [expr {$load_y / $count}]]
+  foreach {end_x end_y} $ends {
+    set try_x $x
+    set try_y $y
+    set step_x [expr {($end_x / $dbu - $x) / 50.0}]
+    set step_y [expr {($end_y / $dbu - $y) / 50.0}]
+    for {set step 0} {$step < 50 && [near_shard $shard_boxes $try_x $try_y]} {incr step} {
+      set try_x [expr {$try_x + $step_x}]
+      set try_y [expr {$try_y + $step_y}]
+    }
+    if { ![near_shard $shard_boxes $try_x $try_y] } {
+      set x $try_x
+      set y $try_y
+      break
+    }
+  }
   insert_buffer -buffer_cell $master -load_pins [dict values $loads] -location [list $x $y] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
   incr slew_buffers
