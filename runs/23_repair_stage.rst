@@ -1,0 +1,78 @@
+======================================================
+Run 23: Read Data Kept in Polarity, Slew and Port Skew
+======================================================
+
+Run 23 lays out the top again from synthesis after the changes below,
+with the shard's stages unchanged from run 22 (same RTL, same netlist,
+same GDS). The top's stages were built with make views-top, and the top's
+sign-off (with --record) and the project's own checks then ran as the
+last two lanes of make signoff. The shard's sign-off of run 22 stands for
+this run, since nothing of the shard changed.
+
+rtl check
+=========
+
+Run 22's rtl check paired few of the top's registers with the RTL. The
+cause was found with the check alone on synthesized databases (about two
+minutes each): the top's synthesis at the RTL of run 21 passes, the RTL of
+run 22 fails, and reverting control_registers alone makes it pass. Since
+run 22, u_control_registers.access_rdata has no reset, so that a read
+survives a core reset, and the flow stored it inverted like every other
+flop. The check starts a register that no reset sets at 0 in both designs,
+so the inverted copy began at the opposite value, and the mismatch spread
+through the pairing. The queues' data words have no reset either and pair
+when inverted. The top's synthesis now keeps access_rdata in its polarity
+(commit a0a37df); at the scan database the check then proves 569 of 569
+outputs, 8,616 of 8,616 registers and 944 of 944 shard inputs.
+
+Repair stage
+============
+
+Two steps were added to the repair stage on the routed top (commits
+1582e7a and df6255a), and tried first on a copy of run 22's routed
+database:
+
+- each clock leaf whose registers all stand on port paths, and which
+  reaches them more than 52.5 ps ahead of the mean clock arrival at SS,
+  gets a BUFx4f on its output net, and a second where the first leaves it
+  short;
+- each load over 0.30 ns of slew on the routed extraction gets a buffer of
+  its driver's master, halfway between the driver and the loads over the
+  limit.
+
+On run 22's database the trial added 29 clock buffers (27 leaves, then 2)
+and 233 slew buffers, and detailed route ended with 0 violations. Timed by
+the project's own OpenSTA script on a new extraction with the sign-off
+corners' Liberty (not by the sign-off command):
+
+======================  ==================  ==================
+Figure                  run 22              trial
+======================  ==================  ==================
+slew pins over 0.32 ns  20 (SS)             0 at SS, TT, FF
+port registers over     111 at SS           4 at SS, 2 at TT,
+62.5 ps                                     0 at FF
+worst port skew, SS     136.1 ps            78.1 ps
+setup slack, SS         +21.8 ps            +18.7 ps
+======================  ==================  ==================
+
+The worst port register left is shard 5's reset pin branch, 78.1 ps late
+at SS and 65.8 ps at TT. Its clock leaf stands 130 um from its parent's
+other leaves, and the slew buffer on that wire shortened its latency by
+58 ps at SS but not enough.
+
+First start
+===========
+
+The first start of the new repair stage (commit df6255a) stopped after 33
+minutes with 2 metal-spacing markers on M2, between a slew buffer's net
+and shard 1's obstruction, unchanged through 60 router iterations. The
+second (commit c34882c) removed that net's wires and routed it again,
+twice, with the same 2 markers, and was stopped. A slew buffer now moves
+from its midpoint toward its driver, or else toward its loads, until it
+stands 4 um clear of every shard (commit 133d385).
+
+Status
+======
+
+The top's stages are running at the time of writing; the results follow
+in this record when they end.

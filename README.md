@@ -22,48 +22,57 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The figures
-below come from run 22 (runs/22_mended_rtl.rst), one `make signoff` with
-`--record` from an empty build folder at commit ecc42b4, with the RTL of
-commit e3a3b11. That RTL runs a register access again after a core reset,
-queues a class 0 message with a bad opcode behind its line's waiters, and
-carries the full load of the design specification, section 14.4, with
-8 class 0 slots in each shard and 3 response credits (test=workload: 2.64
-of 2.65 offered requests per cycle, 2.41 of 2.66 before). CI (`bash .ci/run` in a clean clone with an empty
-HOME) passed at e3a3b11 and at 5c3b888.
+The design is not signed off, and no release has been made. The table's
+figures come from run 22 (runs/22_mended_rtl.rst), one `make signoff`
+with `--record` from an empty build folder at commit ecc42b4, with the
+RTL of commit e3a3b11, except where a row names another run. Run 23, a
+new layout of the top with the changes below, is in progress; its record
+is runs/23_repair_stage.rst.
 
-The shard ends `signoff` with SIGNOFF PASS. The top ends with SIGNOFF
-FAIL: setup (+21.8 ps) and hold (+6.3 ps) are met at every corner in both
-modes, and drc, lvs, ir, gatesim and equiv pass, but the rtl check pairs
-few registers of the RTL with the final netlist and fails (cause not
-read). The top's misses, each in `signoff/pending` with its figure
-(`signoff run --only electrical,clocks,rtl` on run 22's build gives all
-three OPEN on these rows):
+Changes since run 22:
 
-- rtl, 536 of 569 outputs differ, with most registers unpaired, while the
-  final netlist passes the bench and is proved equal to the synthesized
-  one;
-- slew, 20 pins at SS (worst 0.377 ns against 0.32), a clock leaf buffer
-  and long-wire buffers;
-- port skew, 136.1 ps at SS on 110 of 1,080 port registers (at TT and FF
-  only shard 5's reset branch register is over);
-- the routed top's floorplan check (run by `make signoff` since this
-  run), 'hub units in their boxes': 913 of 1,534 cells of the register
-  unit inside its box, against 90%; the quarter, pins and channels pass.
+- The rtl check's failure at the top is explained and mended in the
+  flow. u_control_registers.access_rdata has no reset, and the top's
+  synthesis stored it inverted, so the check started it at the opposite
+  value to the RTL's and then paired few registers. Kept in its polarity
+  (commit a0a37df), the synthesized top is proved equal to the RTL: 569 of
+  569 outputs, 8,616 of 8,616 registers and 944 of 944 shard inputs
+  (`signoff run --only rtl` on the synthesized database).
+- The repair stage on the routed top gives each clock leaf of early port
+  registers a buffer, buffers each load over the slew limit, and reroutes
+  nets that the router leaves in violation. On a copy of run 22's routed
+  database it left no slew pin at any corner and 4 port registers over
+  the skew limit at SS (111 before), timed by the project's own OpenSTA
+  script, not by `signoff`.
+- The floorplan check no longer counts the long-wire buffers that repair
+  puts in a unit's hierarchy as the unit's cells. On run 22's databases
+  every floorplan target of the placed and the routed top then passes,
+  and the fault target catches every fault.
+- Each surviving mutant was read (design specification, section 15):
+  four change only a clock gate and are caught by the clock gating
+  testbench, five change an entry that is written again before it is
+  read, and one needs a victim search that the design's own assertion
+  rejects. None can be caught by the sign-off testbench, and no test was
+  added to it.
+- Interface specification 2.1 names the reg_clk edge at which a core
+  reset stops an access as the one moment csr_rdata changes without
+  csr_ack.
 
-Flat timing now passes (setup +19.4 ps, hold +1.8 ps). The four-state,
-clock gating, scan shift, design share, power ratio and IR drop checks
-pass. The routed-top floorplan check crashed in run 22 and was mended at
-the head; its figures come from running it by hand on run 22's database.
+CI (`bash .ci/run` in a clean clone with an empty HOME) passed at c34882c.
 
-RTL freeze stood at commit 84c6534; the RTL changes above were made
+In run 22 the shard ended `signoff` with SIGNOFF PASS and the top with
+SIGNOFF FAIL: setup (+21.8 ps) and hold (+6.3 ps) were met at every
+corner in both modes, and drc, lvs, ir, gatesim and equiv passed, but
+rtl failed as described above, with slew (20 pins at SS, worst 0.377 ns
+against 0.32) and port skew (136.1 ps at SS on 110 of 1,080 port
+registers) open. Each stands in `signoff/pending` with its figure until
+run 23 measures it again.
+
+RTL freeze stood at commit 84c6534; the RTL changes since were made
 against the frozen outline, which still holds: an L in a 492.48 x 487.62
 um bounding box (240,143 um2), with the north-east quarter left for the
 crypto block. The shard's core is fixed with it at 106.92 x 114.21 um,
-which the new netlist fills to 57.7%.
-
-The next work: the rtl pairing, the register unit's box, slew and port
-skew, then `make signoff` again for release 1.0.
+which the netlist fills to 57.7%.
 
 The table gives each target with its figure and the run that measured
 it. Rows that name run 21 or earlier were not measured again in run 22.
@@ -141,9 +150,12 @@ the content of their inputs changes. Every flow stage runs on a fixed
 thread count, since the placer and router give other results at another
 count: eight, and twelve for the top's detailed route, which runs alone.
 The top's route ends with a repair stage on the routed, extracted
-database: hold repair and setup repair by sizing on the extraction, then
-a reroute of the nets that it changes and of the kept nets whose wire is
-cut on a pin at a gcell line. Its router takes about 23 GB of memory, so
+database: a clock buffer on each leaf whose port registers are clocked
+early, hold repair and setup repair by sizing on the extraction, a
+buffer for each load over the slew limit, then a reroute of the nets that
+it changes and of the kept nets whose wire is cut on a pin at a gcell
+line, with the wires of any net that the router leaves in violation
+removed and routed again. Its router takes about 23 GB of memory, so
 it must not run beside the top's sign-off or flat timing (run 20's first
 start was killed for memory there). `TOP_ROUTE_REPAIR=0` passes the routed
 database on unrepaired.
