@@ -71,8 +71,38 @@ twice, with the same 2 markers, and was stopped. A slew buffer now moves
 from its midpoint toward its driver, or else toward its loads, until it
 stands 4 um clear of every shard (commit 133d385).
 
-Status
+Stages
 ======
 
-The top's stages are running at the time of writing; the results follow
-in this record when they end.
+The top's stages ran from synthesis (16:27) to its views (20:58), with the
+repair stage three times (above). At global route the top had no
+overflow and 661 hold buffers. Before the repair stage the routed top read
+setup -0.8 ps at SS on one endpoint, hold -17.6 ps at FF on 677
+endpoints and 40 slew pins. The third repair stage added 49 clock buffers
+(46 leaves, then 3), 297 hold buffers and 240 slew buffers, and detailed
+route ended with 0 violations after 33 minutes. The final stage read::
+
+   Corner   Check      WNS ps       TNS ps    Failing
+   slow     max           0.0          0.0          0
+   slow     min          18.1          0.0          0
+   fast     max         314.6          0.0          0
+   fast     min          -5.5         -5.5          1
+   Slew violations            48
+
+The slew buffers made slew worse, not better. Timed by the project's own
+OpenSTA script at SS, 46 of the 48 pins are slew-buffer inputs, up to
+0.547 ns. A load that is a shard pin was located at the shard's origin
+(its south-west corner) rather than at the pin, so the midpoint fell
+inside the shard array, and the rule that moves a buffer clear of the
+shards then walked it toward that corner, into the channel beside it. The
+wire from the driver to the buffer kept almost its whole length and
+gained the buffer's input. The trial on run 22's database had no such
+rule and put these buffers near their midpoints, where placement moved
+them to the nearest free row. Port registers at SS: 4 over 62.5 ps, the
+worst shard 6's reset pin branch at 154.8 ps, late.
+
+Sign-off
+========
+
+The top's sign-off and the own checks are running at the time of
+writing; their results follow in this record when they end.

@@ -26,8 +26,11 @@ The design is not signed off, and no release has been made. The table's
 figures come from run 22 (runs/22_mended_rtl.rst), one `make signoff`
 with `--record` from an empty build folder at commit ecc42b4, with the
 RTL of commit e3a3b11, except where a row names another run. Run 23, a
-new layout of the top with the changes below, is in progress; its record
-is runs/23_repair_stage.rst.
+new layout of the top with the changes below (commit 133d385), is in
+sign-off; its record is runs/23_repair_stage.rst. Its final stage reads
+setup 0.0 ps at SS, hold -5.5 ps at FF on one endpoint and 48 slew pins,
+most of them at the inputs of the repair stage's slew buffers, which a
+shard pin's load position placed badly (see the record).
 
 Changes since run 22:
 
