@@ -193,37 +193,38 @@ dict for {net_name loads} $slew_loads {
   }
   set driver_master [get_property [get_cells -of_objects $driver] ref_name]
   set master [expr {[string match "BUF*" $driver_master] ? $driver_master : "BUFx12f_ASAP7_75t_L"}]
-  set driver_xy [[[sta::sta_to_db_pin $driver] getInst] getLocation]
-  set load_x 0
-  set load_y 0
+  # Positions are those of the pins, since a shard's origin lies far from
+  # the pins on its south edge.
+  set driver_box [[sta::sta_to_db_pin $driver] getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $dbu}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $dbu}]
+  set load_x 0.0
+  set load_y 0.0
   dict for {load_name load} $loads {
-    set xy [[[sta::sta_to_db_pin $load] getInst] getLocation]
-    set load_x [expr {$load_x + [lindex $xy 0]}]
-    set load_y [expr {$load_y + [lindex $xy 1]}]
+    set box [[sta::sta_to_db_pin $load] getBBox]
+    set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   }
   set count [dict size $loads]
-  set x [expr {([lindex $driver_xy 0] + $load_x / $count) / 2.0 / $dbu}]
-  set y [expr {([lindex $driver_xy 1] + $load_y / $count) / 2.0 / $dbu}]
+  set x [expr {($driver_x + $load_x / $count) / 2.0}]
+  set y [expr {($driver_y + $load_y / $count) / 2.0}]
 
   # A buffer beside a shard's keep-out left an M2 wire that the router
-  # could not space from the shard's obstruction (run 23), so the buffer
-  # moves toward the driver, or else toward the loads, until it stands
-  # clear of every shard.
-  set ends [list [lindex $driver_xy 0] [lindex $driver_xy 1] [expr {$load_x / $count}] [expr {$load_y / $count}]]
-  foreach {end_x end_y} $ends {
-    set try_x $x
-    set try_y $y
-    set step_x [expr {($end_x / $dbu - $x) / 50.0}]
-    set step_y [expr {($end_y / $dbu - $y) / 50.0}]
-    for {set step 0} {$step < 50 && [near_shard $shard_boxes $try_x $try_y]} {incr step} {
-      set try_x [expr {$try_x + $step_x}]
-      set try_y [expr {$try_y + $step_y}]
-    }
-    if { ![near_shard $shard_boxes $try_x $try_y] } {
-      set x $try_x
-      set y $try_y
-      break
-    }
+  # could not space from the shard's obstruction (run 23), so a buffer
+  # near a shard moves toward the driver, at most halfway, until it stands
+  # clear. Where it does not, it stays at the midpoint and placement puts
+  # it on the nearest free row.
+  set try_x $x
+  set try_y $y
+  set step_x [expr {($driver_x - $x) / 50.0}]
+  set step_y [expr {($driver_y - $y) / 50.0}]
+  for {set step 0} {$step < 25 && [near_shard $shard_boxes $try_x $try_y]} {incr step} {
+    set try_x [expr {$try_x + $step_x}]
+    set try_y [expr {$try_y + $step_y}]
+  }
+  if { ![near_shard $shard_boxes $try_x $try_y] } {
+    set x $try_x
+    set y $try_y
   }
   insert_buffer -buffer_cell $master -load_pins [dict values $loads] -location [list $x $y] \
     -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
