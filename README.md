@@ -30,7 +30,9 @@ new layout of the top with the changes below (commit 133d385), is in
 sign-off; its record is runs/23_repair_stage.rst. Its final stage reads
 setup 0.0 ps at SS, hold -5.5 ps at FF on one endpoint and 48 slew pins,
 most of them at the inputs of the repair stage's slew buffers, which a
-shard pin's load position placed badly (see the record).
+shard pin's load position placed badly (see the record). Commit 75699db
+places those buffers by pin positions; it has not been run through
+routing yet, so the flow at the head differs from run 23's in that step.
 
 Changes since run 22:
 
