@@ -100,41 +100,6 @@ for {set round 0} {$round < 2} {incr round} {
 }
 lappend summary "repair  $port_buffers clock buffers on leaves of early port registers"
 
-# A net that a repair splits has no parasitics left in the extraction and
-# no estimate either (EST-0027), so the repair reads it as a bare pin load.
-# On run 17's top the design repair here added 35 buffers to
-# u_control_registers and slew pins at SS rose from 37 to 82. Setup is
-# therefore repaired by sizing alone, which keeps every wire and its
-# extraction, and design repair is left to global route. Hold repair's
-# delay cells split nets too, so its margin covers the difference that
-# this leaves (hubnerite_dir.mk).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
-  -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Hold into the shards
-# Timed with the shard's Liberty view, hold into a shard pin reads about
-# 14 ps better than in flat timing (runs/11: +3.8 ps here and -10.6 ps flat
-# at FF from the reset branch into u_shard0/rst_n, whose setup slack is
-# about 1 ns). Shard pins under ECO_SHARD_HOLD_MARGIN of hold at the fast
-# corner get delay cells, up to three rounds.
-set shard_inputs [get_pins -of_objects [get_cells u_shard*] -filter "direction == input"]
-set guarded 0
-for {set round 0} {$round < 3} {incr round} {
-  set short [find_timing_paths -path_delay min -scenes fast -to $shard_inputs \
-               -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SHARD_HOLD_MARGIN)]
-  if { [llength $short] == 0 } {
-    break
-  }
-  foreach path_end $short {
-    set pin [$path_end pin]
-    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
-      -buffer_name eco_shard_hold_$guarded -net_name eco_shard_hold_net_$guarded
-    incr guarded
-  }
-}
-lappend summary "repair  $guarded delay cells on shard pins for hold"
-
 # Slew on long routed wires
 # Detailed route puts some long nets partly on M2 and M3, and their
 # extracted slew then exceeds what global route's estimate promised (20
@@ -142,6 +107,9 @@ lappend summary "repair  $guarded delay cells on shard pins for hold"
 # on each such net get one buffer, halfway between the driver and those
 # loads, so that near loads keep their short wire. The buffer takes the
 # driver's master where that is a buffer, so a clock net keeps its cells.
+# The step runs ahead of hold repair, because a buffer on a clock net
+# moves its leaves' arrival (run 23: shard 6's reset pin branch, whose
+# scan path then missed hold by 5.5 ps at FF).
 # The buffered nets are not extracted again here, so the loads are picked
 # against a limit 20 ps under the SDC's.
 set_max_transition 300 [current_design]
@@ -231,6 +199,43 @@ dict for {net_name loads} $slew_loads {
   incr slew_buffers
 }
 lappend summary "repair  $slew_buffers buffers on [dict size $slew_loads] nets over the slew limit"
+set_max_transition 320 [current_design]
+
+# A net that a repair splits has no parasitics left in the extraction and
+# no estimate either (EST-0027), so the repair reads it as a bare pin load.
+# On run 17's top the design repair here added 35 buffers to
+# u_control_registers and slew pins at SS rose from 37 to 82. Setup is
+# therefore repaired by sizing alone, which keeps every wire and its
+# extraction, and design repair is left to global route. Hold repair's
+# delay cells split nets too, so its margin covers the difference that
+# this leaves (hubnerite_dir.mk).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Hold into the shards
+# Timed with the shard's Liberty view, hold into a shard pin reads about
+# 14 ps better than in flat timing (runs/11: +3.8 ps here and -10.6 ps flat
+# at FF from the reset branch into u_shard0/rst_n, whose setup slack is
+# about 1 ns). Shard pins under ECO_SHARD_HOLD_MARGIN of hold at the fast
+# corner get delay cells, up to three rounds.
+set shard_inputs [get_pins -of_objects [get_cells u_shard*] -filter "direction == input"]
+set guarded 0
+for {set round 0} {$round < 3} {incr round} {
+  set short [find_timing_paths -path_delay min -scenes fast -to $shard_inputs \
+               -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_SHARD_HOLD_MARGIN)]
+  if { [llength $short] == 0 } {
+    break
+  }
+  foreach path_end $short {
+    set pin [$path_end pin]
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+      -buffer_name eco_shard_hold_$guarded -net_name eco_shard_hold_net_$guarded
+    incr guarded
+  }
+}
+lappend summary "repair  $guarded delay cells on shard pins for hold"
+
 
 # Legalize new and resized cells only
 set locked {}
