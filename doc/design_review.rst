@@ -326,11 +326,12 @@ four-state reset simulation    no control or data output unknown for 400
                                cycles after reset (tests/four_state)
 floorplan check script         both placed levels pass; each of eleven
                                planted faults is caught
-make signoff, run 21           testbench, mutants and coverage pass at
+make signoff, runs 22 and 23   testbench, mutants and coverage pass at
                                both levels; the shard is signed off and
-                               the top is not (slew, port skew);
-                               four-state, clock gating, scan shift,
-                               power ratio and IR drop pass
+                               the top is not (slew, port skew, hold);
+                               the top's rtl check passes in run 23;
+                               four-state, clock gating, scan shift
+                               and design share pass
 =============================  =============================================
 
 The variants and the rule that each removes are listed in Hubnerite-DIR

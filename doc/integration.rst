@@ -372,21 +372,21 @@ way still caches it (section 8.3).
 9. Open Items
 =============
 
-The block is not signed off. Run 21 wrote the views of section 7 from its
-routed databases, but make handoff has not gathered and checked them. The
-misses that a chip build would inherit from run 21 are listed in the
-following table. Each stands in signoff/pending with
-its figure.
+The block is not signed off. Run 23 wrote the top's views of section 7
+from its routed database and run 22 the shard's, but make handoff has not gathered and checked them. The
+misses that a chip build would inherit from run 23 are listed in the
+following table. Each stands in signoff/pending with its figure.
 
 ==================  ======================  ==================================
-Item                Figure, run 21          Effect at the chip
+Item                Figure, run 23          Effect at the chip
 ==================  ======================  ==================================
-slew                21 pins at SS, worst    inside the top, mostly at
-                    0.433 ns against 0.32   long-wire buffer inputs
-port skew           153.4 ps at SS against  65 port registers at SS, the
-                    62.5 ps                 reset branch register of shard 5
-                                            alone at TT and FF (section 3)
-flat timing         setup -2.3 ps at SS on  the response crossbar into shard
-                    one path                6's output clock gate enable,
-                                            across the shard's edge
+slew                48 pins at SS, worst    inside the top, at the inputs of
+                    0.547 ns against 0.32   slew buffers on the buses to the
+                                            shards
+port skew           112.9 ps at SS against  the reset branch register of
+                    62.5 ps                 shard 7 alone, at every corner
+                                            (section 3)
+hold                -5.5 ps at FF on one    a scan path between two shard
+                    path                    reset branch registers, inside
+                                            the top
 ==================  ======================  ==================================

@@ -1309,29 +1309,30 @@ The stages of the implementation are listed in the following table.
 =====================  =========================  =========================
 Stage                  Shard                      Top
 =====================  =========================  =========================
-Synthesis              29,953 cells, one flop     27,952 cells counted,
-                       per RTL register           flops stored inverted
-Floorplan, power grid  built, 56.6% of the fixed  built, register port
-                       core                       beside the hub, M5 at
-                                                  5.4 um (pairs at 5.9 +
-                                                  5.4 k um), M8 at 4.04 um
-Placement              built, setup met at SS     built, +35.2 ps at SS
+Synthesis              30,597 cells, one flop     31,978 cells, flops
+                       per RTL register           stored inverted but for
+                                                  the register read data
+Floorplan, power grid  built, 57.7% of the fixed  built, register port
+                       core                       beside the hub, centre
+                                                  tier at 23%
+Placement              built, setup met at SS     built, +78.7 ps at SS
+                                                  (estimated)
 Scan stitching         built, four chains         built, five chains
-Clock tree             built                      built, +37.1 ps SS and
-                                                  +14.3 ps FF (estimated),
-                                                  clock nets at default
-                                                  spacing
-Global route           no overflow                no overflow
-Detailed route, GDS    no violation, +19.5 ps SS  no violation, +0.8 ps
-                       and +7.7 ps FF extracted   SS and -12.3 ps FF
+Clock tree             built                      built, +26.6 ps SS and
+                                                  +2.7 ps FF (estimated)
+Global route           no overflow                no overflow, 661 hold
+                                                  buffers
+Detailed route, GDS    no violation, +19.5 ps SS  no violation, -0.8 ps
+                       and +8.3 ps FF extracted   SS and -17.6 ps FF
                                                   extracted
-Repair after routing   not used                   hold and sizing on the
-                                                  extraction, no
-                                                  violation, +15.1 ps SS
-                                                  and +7.1 ps FF
+Repair after routing   not used                   clock buffers on early
+                                                  port leaves, hold and
+                                                  sizing, slew buffers, no
+                                                  violation, 0.0 ps SS and
+                                                  -5.5 ps FF
 Views                  one corner a session       one corner a session
 Sign-off               SIGNOFF PASS               not passed (slew, port
-                                                  skew)
+                                                  skew, hold)
 =====================  =========================  =========================
 
-The figures are those of run 21.
+The shard's figures are those of run 22 and the top's those of run 23.
