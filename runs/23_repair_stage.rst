@@ -104,5 +104,71 @@ worst shard 6's reset pin branch at 154.8 ps, late.
 Sign-off
 ========
 
-The top's sign-off and the own checks are running at the time of
-writing; their results follow in this record when they end.
+The top's sign-off ran from 20:58 to 22:15 with --record::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.005474 ns (at least 0), u_reset_control.g_shard_pin[0].branch_n$_DFF_P_/QN
+              to u_reset_control.g_shard_pin[6].branch_n$_DFF_P_/SI; 1 of 17946 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 48 pins over; worst eco_slew_6613864/A 0.5474 ns (at most 0.32)
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/core_clk: 0.11292 ns (at most 0.0625), u_reset_control.g_shard_pin[7].branch_n$_DFF_P_/CLK
+              at 0.9451, mean 0.8322; 1 of 1079 port registers over
+   FAIL  rtl          6 of 9 items passed
+         fail pending/outputs: nothing fails under the pending row hubnerite_dir:rtl:outputs: remove the row
+   SIGNOFF FAIL hubnerite_dir (not signed off): 26 passed; failed: rtl, slack; open: clocks, electrical
+
+The rtl check now passes on the final netlist: it fails only because the
+pending rows of run 22's rtl failure no longer match anything, and they
+were removed. The hold miss is new. Its capture clock, shard 6's reset
+pin branch, passes a slew buffer (eco_slew_22814026) that the repair
+stage put on a clock net after hold repair had run. Setup is met at
+every corner (+0.03 ps at SS). Port skew is down to one register at each
+corner, shard 7's reset pin branch, 112.9 ps late at SS (run 22: 110
+registers at SS). drc, lvs, ir (worst rail 1.45%), gatesim, equiv, bench,
+coverage (99.8% of lines, 99.7% of branches) and mutants (26 of 30, 19 of
+20) pass. The pending rows were brought to these figures after the run,
+with rows for the hold miss and for flat timing.
+
+===========================  ================  ================
+Figure                       run 22            run 23
+===========================  ================  ================
+rtl                          fails             passes
+setup at SS                  +21.8 ps          +0.03 ps
+hold at FF                   +6.3 ps           -5.5 ps
+slew pins at SS              20, 0.377 ns      48, 0.547 ns
+port registers over, SS      110, 136.1 ps     1, 112.9 ps
+top cells, synthesized       31,955            31,978
+top cells, final             47,640            48,264
+===========================  ================  ================
+
+Own checks
+==========
+
+===================  =====================================================
+Check                Result
+===================  =====================================================
+four-state           pass
+clock gating         pass, and its fault target catches every fault
+scan shift           shard pass; top 44,770 bits, none wrong
+flat timing          fails: hold -5.5 ps at FF on the same scan path,
+                     setup 0.0 ps at SS
+design share         pass, SLVT shard 0.9%, top 1.7% of 48,264 cells
+power ratio          idle 5.1%, quarter 35.0% of 77.25 mW
+IR drop              sums VDD 1.46%, VSS 1.50% against 3%
+clock gating faults  every fault caught
+===================  =====================================================
+
+The own checks after these (the fault targets of scan shift, flat
+timing, design share, power ratio and IR drop, and the routed floorplan
+check with its fault target) were still running when this record was
+written, and their results are not recorded here.
+
+Not done
+========
+
+The slew buffers' placement by pin position and their move ahead of hold
+repair (commits 75699db and 6eb9ac2) were made after this run and have
+not been routed. The slew, port skew, hold and flat-timing misses stand
+in signoff/pending with run 23's figures. No release was made, and make
+handoff was not run.

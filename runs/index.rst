@@ -50,6 +50,7 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 21   top, repair hold margin 12 ps   GDS         +15.1    0         +7.1    0         0      8,240     8706950
 22   shard, mended RTL               GDS         +19.5    0         +8.3    0         0      4,217     ecc42b4
 22   top, mended RTL                 GDS         +21.8    0         +6.3    0         0      8,498     ecc42b4
+23   top, repair stage buffers       GDS         +0.0     0         -5.5    0         0      8,606     133d385
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -84,6 +85,7 @@ come from the make signoff in the copy of that build, with the top's
 area from the design-share script. Run 21's rows come from one make
 signoff in a copy of run 20's build, read as run 20's; its repair-stage
 setting was given on make's command line at 98cd41d and is that of
-8706950.
+8706950. Run 23's row is the top's sign-off after make views-top, with the
+shard of run 22; its overflow is from the first global route.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

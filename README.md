@@ -14,7 +14,7 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 22, the final report's routing picture): the eight
+The routed top (run 23, the final report's routing picture): the eight
 shards in an L, the hub along the south edge with the pipeline ports under
 it, the register port and test pins on the west edge beside the hub, and
 the crypto quarter empty at the north-east. The routed shard is
@@ -22,17 +22,34 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The table's
-figures come from run 22 (runs/22_mended_rtl.rst), one `make signoff`
-with `--record` from an empty build folder at commit ecc42b4, with the
-RTL of commit e3a3b11, except where a row names another run. Run 23, a
-new layout of the top with the changes below (commit 133d385), is in
-sign-off; its record is runs/23_repair_stage.rst. Its final stage reads
-setup 0.0 ps at SS, hold -5.5 ps at FF on one endpoint and 48 slew pins,
-most of them at the inputs of the repair stage's slew buffers, which a
-shard pin's load position placed badly (see the record). Commit 75699db
-places those buffers by pin positions; it has not been run through
-routing yet, so the flow at the head differs from run 23's in that step.
+The design is not signed off, and no release has been made. The top's
+figures come from run 23 (runs/23_repair_stage.rst): the top laid out
+again from synthesis at commit 133d385 with `make views-top`, then its
+`signoff` with `--record` and the project's own checks as the last lanes
+of `make signoff`. The shard's come from run 22 (runs/22_mended_rtl.rst),
+one `make signoff` from an empty build folder at commit ecc42b4; the
+shard's RTL, netlist and GDS have not changed since. The RTL is that of
+commit e3a3b11.
+
+The shard ends `signoff` with SIGNOFF PASS. The top ends with SIGNOFF
+FAIL. The rtl check now passes on the final netlist (it failed only on
+the stale pending rows of run 22, since removed), setup is met at every
+corner (+0.03 ps at SS), and drc, lvs, ir, gatesim, equiv, bench,
+coverage and mutants pass. The misses, each now in `signoff/pending` with
+its figure:
+
+- hold, -5.5 ps at FF on one scan path between two shard reset branch
+  registers, whose capture clock passes a slew buffer that the repair
+  stage put in after hold repair; flat timing fails on the same path;
+- slew, 48 pins at SS (worst 0.547 ns against 0.32), nearly all at the
+  inputs of the repair stage's slew buffers, which a shard pin's load
+  position placed far from their midpoints;
+- port skew, 112.9 ps at SS on 1 of 1,079 port registers, shard 7's reset
+  pin branch (run 22: 110 registers).
+
+The slew buffers' placement by pin position and their move ahead of hold
+repair (commits 75699db and 6eb9ac2) came after run 23 and have not been
+routed, so the flow at the head differs from run 23's in that step.
 
 Changes since run 22:
 
@@ -48,7 +65,8 @@ Changes since run 22:
   nets that the router leaves in violation. On a copy of run 22's routed
   database it left no slew pin at any corner and 4 port registers over
   the skew limit at SS (111 before), timed by the project's own OpenSTA
-  script, not by `signoff`.
+  script, not by `signoff`. In run 23 the port registers improved as
+  there, and slew and hold did not (above).
 - The floorplan check no longer counts the long-wire buffers that repair
   puts in a unit's hierarchy as the unit's cells. On run 22's databases
   every floorplan target of the placed and the routed top then passes,
@@ -63,15 +81,8 @@ Changes since run 22:
   reset stops an access as the one moment csr_rdata changes without
   csr_ack.
 
-CI (`bash .ci/run` in a clean clone with an empty HOME) passed at c34882c.
-
-In run 22 the shard ended `signoff` with SIGNOFF PASS and the top with
-SIGNOFF FAIL: setup (+21.8 ps) and hold (+6.3 ps) were met at every
-corner in both modes, and drc, lvs, ir, gatesim and equiv passed, but
-rtl failed as described above, with slew (20 pins at SS, worst 0.377 ns
-against 0.32) and port skew (136.1 ps at SS on 110 of 1,080 port
-registers) open. Each stands in `signoff/pending` with its figure until
-run 23 measures it again.
+CI (`bash .ci/run` in a clean clone with an empty HOME) passed at c34882c,
+whose flow and checks differ from the head only in the repair stage.
 
 RTL freeze stood at commit 84c6534; the RTL changes since were made
 against the frozen outline, which still holds: an L in a 492.48 x 487.62
@@ -80,13 +91,13 @@ crypto block. The shard's core is fixed with it at 106.92 x 114.21 um,
 which the netlist fills to 57.7%.
 
 The table gives each target with its figure and the run that measured
-it. Rows that name run 21 or earlier were not measured again in run 22.
+it. Rows that name an earlier run were not measured again in run 23.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 21 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 21 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 19 of 20; coverage passes (figures in the sign-off report, not copied) | top sign-off, run 22 | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 23 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 23 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 19 of 20; 99.8% of lines, 99.7% of branches | top sign-off, run 23 | met |
 | Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; coverage passes | shard sign-off, run 22 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,597 synthesized, 28,854 placed | shard sign-off and design share, run 22 | met |
 | Shard utilization at the start | 54% | 57.7% in the fixed core, with one flop per RTL register | floorplan, run 22 | over, a stated deviation forced by the fixed outline |
@@ -95,32 +106,32 @@ it. Rows that name run 21 or earlier were not measured again in run 22.
 | Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 21 | met |
 | Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 21 | met |
 | Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 21 | met |
-| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,412 counted (31,955 synthesized with buffers), 47,640 final | top sign-off and design share, run 22 | met |
+| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,441 counted (31,978 synthesized with buffers), 48,264 final | top sign-off and design share, run 23 | met |
 | Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in runs 20 and 21) | met |
-| Top setup and hold after the clock tree | 0 ps | +52.0 ps SS, +2.5 ps FF | run 22 | met at that stage |
-| Top global route | no overflow | none; 294 hold buffers | run 22 | met |
-| Top detailed route | no violation | none left, 53 minutes on 12 threads | run 22 | met |
-| Top repair on the routed database | runs to its end | 183 hold delay cells, none on shard pins; 0 violations left, 28 minutes on 12 threads | run 22 | met |
-| Top setup slack at SS, extracted | 0 ps | +21.8 ps | top sign-off, run 22 | met |
-| Top hold slack at FF, extracted | 0 ps | +6.3 ps, both modes | top sign-off, run 22 | met |
-| Top slew and capacitance | Liberty and SDC limits | 20 slew pins at SS (worst 0.377 ns), no capacitance pin | top sign-off, run 22 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 136.1 ps at SS on 110 of 1,080 port registers; clock-pin slew met | top sign-off, run 22 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 pass; rtl fails; clocks and electrical open | top sign-off, run 22 | open |
+| Top setup and hold after the clock tree | 0 ps | +26.6 ps SS, +2.7 ps FF | run 23 | met at that stage |
+| Top global route | no overflow | none; 661 hold buffers | run 23 | met |
+| Top detailed route | no violation | none left; -0.8 ps SS, -17.6 ps FF before repair | run 23 | met |
+| Top repair on the routed database | runs to its end | 49 clock buffers, 297 hold buffers, 240 slew buffers; 0 violations left, 32 minutes on 12 threads (third start) | run 23 | met |
+| Top setup slack at SS, extracted | 0 ps | +0.03 ps | top sign-off, run 23 | met |
+| Top hold slack at FF, extracted | 0 ps | -5.5 ps on 1 endpoint, both modes | top sign-off, run 23 | open |
+| Top slew and capacitance | Liberty and SDC limits | 48 slew pins at SS (worst 0.547 ns), no capacitance pin | top sign-off, run 23 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 112.9 ps at SS on 1 of 1,079 port registers; clock-pin slew met | top sign-off, run 23 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (hold) fails, rtl fails on stale pending rows only; clocks and electrical open | top sign-off, run 23 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Block cells, placed (planned 215,000) | none | 278,472: the top's 47,640 final cells and 8 x 28,854 of the shard | design share, run 22 | over the plan, within both levels' size limits |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 4.9% of 76.97 mW; no SRAM enabled | power ratio on both final netlists, run 22 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 34.8% | power ratio on both final netlists, run 22 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.25% on both; sum 1.52% VDD, 1.50% VSS | IR drop own check, run 22 | met |
-| Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV) | sign-off ir, run 22 | met |
-| Flat timing across both levels | no setup or hold miss | setup +19.4 ps, hold +1.8 ps | flat timing, run 22 | met |
-| SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 22 | met |
-| Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 22 | met |
+| Block cells, placed (planned 215,000) | none | 279,096: the top's 48,264 final cells and 8 x 28,854 of the shard | design share, run 23 | over the plan, within both levels' size limits |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.1% of 77.25 mW; no SRAM enabled | power ratio on both final netlists, run 23 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 35.0% | power ratio on both final netlists, run 23 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.19% VDD, 1.25% VSS; sum 1.46% VDD, 1.50% VSS | IR drop own check, run 23 | met |
+| Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV) | sign-off ir, run 23 | met |
+| Flat timing across both levels | no setup or hold miss | setup 0.0 ps, hold -5.5 ps at FF on the top's scan path | flat timing, run 23 | open |
+| SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 23 | met |
+| Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 23 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 22).
+netlist in all eight places (run 23).
 
 ## Tools
 
