@@ -128,7 +128,9 @@ corner, shard 7's reset pin branch, 112.9 ps late at SS (run 22: 110
 registers at SS). drc, lvs, ir (worst rail 1.45%), gatesim, equiv, bench,
 coverage (99.8% of lines, 99.7% of branches) and mutants (26 of 30, 19 of
 20) pass. The pending rows were brought to these figures after the run,
-with rows for the hold miss and for flat timing.
+with rows for the hold miss and for flat timing. With those rows,
+``signoff run --only slack,clocks,electrical`` on run 23's build gives all
+three OPEN.
 
 ===========================  ================  ================
 Figure                       run 22            run 23
@@ -169,6 +171,10 @@ Not done
 
 The slew buffers' placement by pin position and their move ahead of hold
 repair (commits 75699db and 6eb9ac2) were made after this run and have
-not been routed. The slew, port skew, hold and flat-timing misses stand
+not been routed. The head's repair stage was run on run 23's routed
+database up to its repairs only, without legalization or routing: it ran
+without error, put the 228 slew buffers it could name near the midpoints
+of their nets (all but 9 within 20 um of balance between driver and
+loads), and read hold +12.0 ps at FF with the new nets unextracted. The slew, port skew, hold and flat-timing misses stand
 in signoff/pending with run 23's figures. No release was made, and make
 handoff was not run.

@@ -50,6 +50,8 @@ its figure:
 The slew buffers' placement by pin position and their move ahead of hold
 repair (commits 75699db and 6eb9ac2) came after run 23 and have not been
 routed, so the flow at the head differs from run 23's in that step.
+With the pending rows at run 23's figures, `signoff run --only
+slack,clocks,electrical` on run 23's build gives all three OPEN.
 
 Changes since run 22:
 
