@@ -171,10 +171,11 @@ Not done
 
 The slew buffers' placement by pin position and their move ahead of hold
 repair (commits 75699db and 6eb9ac2) were made after this run and have
-not been routed. The head's repair stage was run on run 23's routed
-database up to its repairs only, without legalization or routing: it ran
-without error, put the 228 slew buffers it could name near the midpoints
-of their nets (all but 9 within 20 um of balance between driver and
-loads), and read hold +12.0 ps at FF with the new nets unextracted. The slew, port skew, hold and flat-timing misses stand
+not been routed. Both were run on run 23's routed database up to the
+repairs only, without legalization or routing. At 75699db the slew
+buffers stood near the midpoints of their nets (of 228 listed, all but 9
+within 20 um of balance between driver and loads). At the head the
+stage ran through setup and hold repair without error and read hold
++12.0 ps at FF with the new nets unextracted. The slew, port skew, hold and flat-timing misses stand
 in signoff/pending with run 23's figures. No release was made, and make
 handoff was not run.
