@@ -161,10 +161,32 @@ IR drop              sums VDD 1.46%, VSS 1.50% against 3%
 clock gating faults  every fault caught
 ===================  =====================================================
 
-The own checks after these (the fault targets of scan shift, flat
-timing, design share, power ratio and IR drop, and the routed floorplan
-check with its fault target) were still running when this record was
-written, and their results are not recorded here.
+The own checks after these were not run in run 23 (see below).
+
+Repair stage at the head
+========================
+
+After the sign-off, the own check scan-shift-top-fault, which depends on
+the top's final stage, found the repair stage's script changed
+(6eb9ac2) and ran the stage again on run 23's routed database, then the
+final stage. The repair stage added 49 clock buffers, 240 slew buffers
+and 1 delay cell on a shard pin, and detailed route ended with 0
+violations (39 minutes). The final stage read, on its own extraction::
+
+   Corner   Check      WNS ps       TNS ps    Failing
+   slow     max          -4.2        -12.6          5
+   slow     min          20.4          0.0          0
+   fast     max         307.1          0.0          0
+   fast     min           9.2          0.0          0
+   Slew violations            4
+
+Slew falls from 48 pins to 4 and hold is met, but setup at SS now misses
+by 4.2 ps on 5 endpoints. These are the flow's own figures; the sign-off
+command did not judge this database. The lane was stopped at the end of
+the session, so the fault targets of scan shift, flat timing, design
+share, power ratio and IR drop, and the routed floorplan check with its
+fault target, were not run in run 23. The build folder now holds this
+database, not run 23's signed one.
 
 Not done
 ========

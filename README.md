@@ -51,7 +51,12 @@ The slew buffers' placement by pin position and their move ahead of hold
 repair (commits 75699db and 6eb9ac2) came after run 23 and have not been
 routed, so the flow at the head differs from run 23's in that step.
 With the pending rows at run 23's figures, `signoff run --only
-slack,clocks,electrical` on run 23's build gives all three OPEN.
+slack,clocks,electrical` on run 23's build gives all three OPEN. After run 23's sign-off, the head's repair stage was run once on run
+23's routed top (through a dependency of an own check): route clean, and
+the flow's final report reads 4 slew pins, hold +9.2 ps at FF and setup
+-4.2 ps at SS on 5 endpoints. `signoff` has not judged that database.
+The own fault targets and the routed floorplan check were not run on
+run 23.
 
 Changes since run 22:
 
