@@ -1230,8 +1230,11 @@ design itself:
   shard's or a slice's clock open or closes it where another enable term
   keeps it running, and no port or register shows;
 - five change one entry of a field (a reset or a completion that misses
-  it) where the entry is always written again before it is read (top 27,
-  shard 17, 27, 99 and 103);
+  it) where the entry is written again before it is read. Formal proofs,
+  not kept in the repository, show this for shard 17, 99 and 103. For the two wait
+  queue mutants (top 27, shard 27) it rests on simulation with random
+  starts, in which no read of an entry unwritten since reset occurred;
+  no full proof converged;
 - one makes a victim search fail that Issue does not allow (shard 100),
   which the testbench's assertions reject on the design first.
 

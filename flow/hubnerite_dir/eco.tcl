@@ -236,7 +236,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 lappend summary "repair  $guarded delay cells on shard pins for hold"
 
-
 # Legalize new and resized cells only
 set locked {}
 set touched_nets {}

@@ -81,8 +81,8 @@ Changes since run 22:
 - Each surviving mutant was read (design specification, section 15):
   four change only a clock gate and are caught by the clock gating
   testbench, five change an entry that is written again before it is
-  read, and one needs a victim search that the design's own assertion
-  rejects. None can be caught by the sign-off testbench, and no test was
+  read (proved for three, shown in simulation only for two), and one needs a victim search that the design's own assertion
+  rejects. None was found that the sign-off testbench can catch, and no test was
   added to it.
 - Interface specification 2.1 names the reg_clk edge at which a core
   reset stops an access as the one moment csr_rdata changes without
