@@ -260,13 +260,31 @@ top_eco_command       = $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.t
                         $(top_eco_repair)
 
 # Final database, netlist and GDS with the shards merged, timed on
-# extracted parasitics
+# extracted parasitics. Ahead of the final report, trim.tcl extracts the
+# repaired top again and mends what its own changes moved: late port
+# registers, slew, setup by Vt swaps only, and hold (trim.txt). Its setup
+# and shard-pin hold margins are the repair stage's; its hold margin is
+# smaller, since it routes only the few nets that it changes. It moves
+# only port registers over the window: on a copy of the repaired top a
+# target 10 ps inside it moved three of pipeline 2's port registers that
+# were within it, and their rerouted leaves cost 8 ps of hold at FF
+# (+9.2 to +1.1 ps, the project's OpenSTA script on its own extraction).
+# The nets over the slew limit are routed with M2 and M3 at a tenth of
+# their capacity, so that their long runs move up.
+TOP_TRIM_MARGINS      = TRIM_SETUP_MARGIN=15 TRIM_HOLD_MARGIN=8 TRIM_PORT_MARGIN=0 TRIM_CLOCK_SLEW=60 \
+                        TRIM_LOW_LAYER_ADJUSTMENT=0.9 ECO_SHARD_HOLD_MARGIN=25
 top_final_after      := eco
 top_final_inputs      = $(TOP_FLOW_DIR)/layer_rc.tcl $(FLOW_COMMON_DIR)/report_corners.tcl $(FLOW_COMMON_DIR)/save_picture.tcl \
-                        $(SHARD_RESULTS)/6_final.gds
+                        $(TOP_FLOW_DIR)/trim.tcl $(TOP_FLOW_DIR)/eco_pin_wires.tcl $(TOP_SDC) $(SHARD_RESULTS)/6_final.gds
 top_final_outputs     = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v \
-                        $(TOP_RESULTS)/6_final.spef $(TOP_REPORTS)/timing_final.txt
-top_final_command     = $(call top_final_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
+                        $(TOP_RESULTS)/6_final.spef $(TOP_REPORTS)/timing_trim.txt $(TOP_REPORTS)/trim.txt \
+                        $(TOP_REPORTS)/timing_final.txt
+top_final_command     = $(call top_final_orfs,do-6_1_fill) && \
+                        $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,5_6_timing,REPORT_DB=6_1_fill.odb \
+                            REPORT_NAME=timing_trim REPORT_PARASITICS=extracted SDC_FILE=$(abspath $(TOP_SDC))) && \
+                        $(call top_final_run,$(TOP_FLOW_DIR)/trim.tcl,5_6_trim,ECO_SDC=$(abspath $(TOP_SDC)) \
+                            TRIM_THREADS=$(TOP_ROUTE_THREADS) $(TOP_TRIM_MARGINS)) && \
+                        $(call top_final_orfs,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.tcl,6_2_timing,REPORT_DB=6_final.odb \
                             REPORT_NAME=timing_final REPORT_PARASITICS=extracted SDC_FILE=$(abspath $(TOP_SDC))) && \
                         $(call top_final_run,$(FLOW_COMMON_DIR)/save_picture.tcl,6_3_picture,REPORT_DB=6_final.odb \
