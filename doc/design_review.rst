@@ -326,12 +326,13 @@ four-state reset simulation    no control or data output unknown for 400
                                cycles after reset (tests/four_state)
 floorplan check script         both placed levels pass; each of eleven
                                planted faults is caught
-make signoff, runs 22 and 23   testbench, mutants and coverage pass at
-                               both levels; the shard is signed off and
-                               the top is not (slew, port skew, hold);
-                               the top's rtl check passes in run 23;
-                               four-state, clock gating, scan shift
-                               and design share pass
+make signoff, runs 22 to 24    testbench, mutants and coverage pass at
+                               both levels; the shard is signed off
+                               (in run 24 when run alone) and the top is
+                               not (slew, port skew); the top's rtl
+                               check passes in runs 23 and 24; four-state,
+                               clock gating, scan shift, flat timing
+                               and design share pass in run 24
 =============================  =============================================
 
 The variants and the rule that each removes are listed in Hubnerite-DIR

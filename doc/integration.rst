@@ -372,21 +372,19 @@ way still caches it (section 8.3).
 9. Open Items
 =============
 
-The block is not signed off. Run 23 wrote the top's views of section 7
-from its routed database and run 22 the shard's, but make handoff has not gathered and checked them. The
-misses that a chip build would inherit from run 23 are listed in the
-following table. Each stands in signoff/pending with its figure.
+The block is not signed off. Run 24 wrote the top's views of section 7
+from its routed database and run 22 the shard's, but make handoff has not
+gathered and checked them. The misses that a chip build would inherit
+from run 24 are listed in the following table. Each stands in
+signoff/pending with its figure.
 
 ==================  ======================  ==================================
-Item                Figure, run 23          Effect at the chip
+Item                Figure, run 24          Effect at the chip
 ==================  ======================  ==================================
-slew                48 pins at SS, worst    inside the top, at the inputs of
-                    0.547 ns against 0.32   slew buffers on the buses to the
-                                            shards
-port skew           112.9 ps at SS against  the reset branch register of
-                    62.5 ps                 shard 7 alone, at every corner
-                                            (section 3)
-hold                -5.5 ps at FF on one    a scan path between two shard
-                    path                    reset branch registers, inside
-                                            the top
+slew                2 pins at every corner, inside the top, at the inputs of
+                    worst 0.508 ns at SS    two slew buffers on the reset pin
+                    against 0.32            nets of shards 6 and 7
+port skew           74.0 ps at SS and       the reset branch register of
+                    64.0 ps at TT against   shard 7 alone (section 3)
+                    62.5 ps
 ==================  ======================  ==================================

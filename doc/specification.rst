@@ -1331,11 +1331,15 @@ Detailed route, GDS    no violation, +19.5 ps SS  no violation, -0.8 ps
 Repair after routing   not used                   clock buffers on early
                                                   port leaves, hold and
                                                   sizing, slew buffers, no
-                                                  violation, 0.0 ps SS and
-                                                  -5.5 ps FF
+                                                  violation
+Trim on a new          not used                   Vt swaps for setup, slew
+extraction                                        buffers, no violation,
+                                                  +15.5 ps SS and +9.2 ps
+                                                  FF extracted
 Views                  one corner a session       one corner a session
 Sign-off               SIGNOFF PASS               not passed (slew, port
-                                                  skew, hold)
+                                                  skew)
 =====================  =========================  =========================
 
-The shard's figures are those of run 22 and the top's those of run 23.
+The shard's figures are those of runs 22 and 24 and the top's those of
+runs 23 and 24.

@@ -51,6 +51,7 @@ Run  Level and change                Stage       WNS ps   TNS ps    Hold    Over
 22   shard, mended RTL               GDS         +19.5    0         +8.3    0         0      4,217     ecc42b4
 22   top, mended RTL                 GDS         +21.8    0         +6.3    0         0      8,498     ecc42b4
 23   top, repair stage buffers       GDS         +0.0     0         -5.5    0         0      8,606     133d385
+24   top, trim step                  GDS         +15.5    0         +9.2    0         0      8,606     032eb5d
 ===  ==============================  ==========  =======  ========  ======  ========  =====  ========  =======
 
 Run 03 holds the function checks (testbench, mutants, coverage and the
@@ -86,6 +87,9 @@ area from the design-share script. Run 21's rows come from one make
 signoff in a copy of run 20's build, read as run 20's; its repair-stage
 setting was given on make's command line at 98cd41d and is that of
 8706950. Run 23's row is the top's sign-off after make views-top, with the
-shard of run 22; its overflow is from the first global route.
+shard of run 22; its overflow is from the first global route. Run 24's
+row is the top's sign-off in one make signoff, on run 23's routed top
+after the repair stage of 6eb9ac2 and the trim step; its overflow is run
+23's.
 runs/signoff.csv holds the main figures of the last whole sign-off run of
 each level, as the sign-off command wrote them.

@@ -14,7 +14,7 @@ is hardened once and placed eight times. The target is ASAP7 at 800 MHz.
 
 ![Routed top](runs/pictures/top_routed.png)
 
-The routed top (run 23, the final report's routing picture): the eight
+The routed top (run 24, the final report's routing picture): the eight
 shards in an L, the hub along the south edge with the pipeline ports under
 it, the register port and test pins on the west edge beside the hub, and
 the crypto quarter empty at the north-east. The routed shard is
@@ -22,74 +22,55 @@ runs/pictures/shard_routed.png.
 
 ## Status
 
-The design is not signed off, and no release has been made. The top's
-figures come from run 23 (runs/23_repair_stage.rst): the top laid out
-again from synthesis at commit 133d385 with `make views-top`, then its
-`signoff` with `--record` and the project's own checks as the last lanes
-of `make signoff`. The shard's come from run 22 (runs/22_mended_rtl.rst),
-one `make signoff` from an empty build folder at commit ecc42b4; the
-shard's RTL, netlist and GDS have not changed since. The RTL is that of
-commit e3a3b11.
+The design is not signed off, and no release has been made. The figures
+come from run 24 (runs/24_trim_step.rst): one `make signoff` with
+`--record` at commit 032eb5d, on run 23's routed top after the repair
+stage of commit 6eb9ac2 and the new trim step of the final stage, with
+the shard of run 22 (its RTL, netlist and GDS have not changed since).
+The RTL is that of commit e3a3b11.
 
-The shard ends `signoff` with SIGNOFF PASS. The top ends with SIGNOFF
-FAIL. The rtl check now passes on the final netlist (it failed only on
-the stale pending rows of run 22, since removed), setup is met at every
-corner (+0.03 ps at SS), and drc, lvs, ir, gatesim, equiv, bench,
-coverage and mutants pass. The misses, each now in `signoff/pending` with
-its figure:
+The shard ends `signoff` with SIGNOFF PASS when run alone after the
+lanes (`make signoff-shard`). In its lane of `make signoff`, beside the
+top's final stage, the same shard failed the rtl check (5 registers that
+synthesis removed as constant found no partner); the check alone on the
+same build passed 7 of 7 items, and so did the shard's whole sign-off run
+alone. Nothing of the shard changed between these runs; the cause of the
+lane's failure was not found.
 
-- hold, -5.5 ps at FF on one scan path between two shard reset branch
-  registers, whose capture clock passes a slew buffer that the repair
-  stage put in after hold repair; flat timing fails on the same path;
-- slew, 48 pins at SS (worst 0.547 ns against 0.32), nearly all at the
-  inputs of the repair stage's slew buffers, which a shard pin's load
-  position placed far from their midpoints;
-- port skew, 112.9 ps at SS on 1 of 1,079 port registers, shard 7's reset
-  pin branch (run 22: 110 registers).
+The top ends with SIGNOFF FAIL. Setup is met at every corner (+15.5 ps at
+SS) and hold too (+9.2 ps at FF); rtl, equiv, drc, lvs, ir, gatesim,
+bench, coverage and mutants pass. Its slack check failed only on the
+pending row of run 23's hold miss, which matches nothing now and was
+removed, and its levels check on the shard's report of the lane. The
+misses, each in `signoff/pending` with its figure:
 
-The slew buffers' placement by pin position and their move ahead of hold
-repair (commits 75699db and 6eb9ac2) came after run 23 and have not been
-routed, so the flow at the head differs from run 23's in that step.
-With the pending rows at run 23's figures, `signoff run --only
-slack,clocks,electrical` on run 23's build gives all three OPEN. After run 23's sign-off, the head's repair stage was run once on run
-23's routed top (through a dependency of an own check): route clean, and
-the flow's final report reads 4 slew pins, hold +9.2 ps at FF and setup
--4.2 ps at SS on 5 endpoints. `signoff` has not judged that database.
-The own fault targets and the routed floorplan check were not run on
-run 23.
+- slew, 2 pins at every corner (worst 0.508 ns at SS against 0.32), the
+  inputs of the repair stage's slew buffers on the reset pin nets of
+  shards 6 and 7, fed by 233 um of M2 and M3 around shard 4;
+- port skew, 74.0 ps at SS and 64.0 ps at TT against 62.5 ps, on 1 of
+  1,079 port registers, shard 7's reset pin branch, whose clock leaf sits
+  beyond 238 um of clock wire across shard 1.
 
-Changes since run 22:
+Flat timing across both levels passes (setup +15.5 ps at SS, hold +2.7 ps
+at FF). With the new pending rows, `signoff run --only
+slack,clocks,electrical,levels` on run 24's build, after the shard's
+sign-off alone, gives slack and levels PASS, clocks and electrical OPEN:
+the two rows above are then the top's only misses in run 24.
 
-- The rtl check's failure at the top is explained and mended in the
-  flow. u_control_registers.access_rdata has no reset, and the top's
-  synthesis stored it inverted, so the check started it at the opposite
-  value to the RTL's and then paired few registers. Kept in its polarity
-  (commit a0a37df), the synthesized top is proved equal to the RTL: 569 of
-  569 outputs, 8,616 of 8,616 registers and 944 of 944 shard inputs
-  (`signoff run --only rtl` on the synthesized database).
-- The repair stage on the routed top gives each clock leaf of early port
-  registers a buffer, buffers each load over the slew limit, and reroutes
-  nets that the router leaves in violation. On a copy of run 22's routed
-  database it left no slew pin at any corner and 4 port registers over
-  the skew limit at SS (111 before), timed by the project's own OpenSTA
-  script, not by `signoff`. In run 23 the port registers improved as
-  there, and slew and hold did not (above).
-- The floorplan check no longer counts the long-wire buffers that repair
-  puts in a unit's hierarchy as the unit's cells. On run 22's databases
-  every floorplan target of the placed and the routed top then passes,
-  and the fault target catches every fault.
-- Each surviving mutant was read (design specification, section 15):
-  four change only a clock gate and are caught by the clock gating
-  testbench, five change an entry that is written again before it is
-  read (proved for three, shown in simulation only for two), and one needs a victim search that the design's own assertion
-  rejects. None was found that the sign-off testbench can catch, and no test was
-  added to it.
-- Interface specification 2.1 names the reg_clk edge at which a core
-  reset stops an access as the one moment csr_rdata changes without
-  csr_ack.
+Changes since run 23:
 
-CI (`bash .ci/run` in a clean clone with an empty HOME) passed at c34882c,
-whose flow and checks differ from the head only in the repair stage.
+- The final stage runs a trim step (flow/hubnerite_dir/trim.tcl) on the
+  extraction of the repaired top: setup by Vt swaps only, slew buffers
+  halfway along a net's routed path, late port registers moved up one
+  clock level where the clock's slew allows, and hold with setup
+  protected. In run 24 it swapped 2 cells and added 2 slew buffers: setup
+  at SS went from -4.2 to +15.5 ps and slew pins from 4 to 2.
+- The repair stage's database of 6eb9ac2 was kept: the only later change
+  to its script is one blank line, and its stage key was adopted.
+
+CI (`bash .ci/run` in a clean clone with an empty HOME) passed at 8b39584,
+whose flow and checks differ from the head only in the trim step, which
+CI does not run.
 
 RTL freeze stood at commit 84c6534; the RTL changes since were made
 against the frozen outline, which still holds: an L in a 492.48 x 487.62
@@ -98,47 +79,47 @@ crypto block. The shard's core is fixed with it at 106.92 x 114.21 um,
 which the netlist fills to 57.7%.
 
 The table gives each target with its figure and the run that measured
-it. Rows that name an earlier run were not measured again in run 23.
+it. Rows that name an earlier run were not measured again in run 24.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 23 | met |
-| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 23 | met |
-| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 19 of 20; 99.8% of lines, 99.7% of branches | top sign-off, run 23 | met |
-| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; coverage passes | shard sign-off, run 22 | met |
+| Hit latency, port to port | at most 12 cycles | 8 cycles | bench test=latency, run 24 | met |
+| Throughput, requests spread over shards | at least 3.99 per cycle | 4.00 per cycle | bench test=throughput, run 24 | met |
+| Testbench, top mutants, coverage | all runs pass; 26 of 30, 14 of 20; 90% | every run passes; 26 of 30, 19 of 20; 99.8% of lines, 99.7% of branches | top sign-off, run 24 | met |
+| Shard mutants (the shard's own draw), coverage | 26 of 30, 14 of 20; 90% | 28 of 30, 17 of 20; coverage passes | shard sign-off, runs 22 and 24 | met |
 | Shard cells (planned 25,000) | at most 50,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 30,597 synthesized, 28,854 placed | shard sign-off and design share, run 22 | met |
 | Shard utilization at the start | 54% | 57.7% in the fixed core, with one flop per RTL register | floorplan, run 22 | over, a stated deviation forced by the fixed outline |
 | Shard setup slack at SS, extracted | 0 ps | +19.5 ps | shard sign-off, run 22 | met |
 | Shard hold slack at FF, extracted | 0 ps | +8.3 ps | shard sign-off, run 22 | met |
 | Shard slew and capacitance | Liberty and SDC limits | no pin over | shard sign-off, runs 16 to 21 | met |
-| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, runs 16 to 21 | met |
-| Shard RTL against final netlist (rtl) | match | passes | shard sign-off, runs 16 to 21 | met |
-| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,441 counted (31,978 synthesized with buffers), 48,264 final | top sign-off and design share, run 23 | met |
+| Shard gate-level simulation | every run passes from four starts | passes | shard sign-off, run 24 | met |
+| Shard RTL against final netlist (rtl) | match | passes alone (7 of 7 items); failed once in its lane of make signoff (above) | shard sign-off, run 24 | met alone, not in the lane |
+| Top cells (planned 28,000; 15,000 before the count by unit) | at most 30,000 synthesized, buffers and ties aside (locked size, ratio 1.0) | 28,441 counted (31,978 synthesized with buffers), 48,266 final | top sign-off and design share, runs 23 and 24 | met |
 | Top placed setup slack at SS | at least -62 ps at placement | +35.2 ps | run 19 (placement reused in runs 20 and 21) | met |
 | Top setup and hold after the clock tree | 0 ps | +26.6 ps SS, +2.7 ps FF | run 23 | met at that stage |
 | Top global route | no overflow | none; 661 hold buffers | run 23 | met |
 | Top detailed route | no violation | none left; -0.8 ps SS, -17.6 ps FF before repair | run 23 | met |
-| Top repair on the routed database | runs to its end | 49 clock buffers, 297 hold buffers, 240 slew buffers; 0 violations left, 32 minutes on 12 threads (third start) | run 23 | met |
-| Top setup slack at SS, extracted | 0 ps | +0.03 ps | top sign-off, run 23 | met |
-| Top hold slack at FF, extracted | 0 ps | -5.5 ps on 1 endpoint, both modes | top sign-off, run 23 | open |
-| Top slew and capacitance | Liberty and SDC limits | 48 slew pins at SS (worst 0.547 ns), no capacitance pin | top sign-off, run 23 | open |
-| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 112.9 ps at SS on 1 of 1,079 port registers; clock-pin slew met | top sign-off, run 23 | open |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (hold) fails, rtl fails on stale pending rows only; clocks and electrical open | top sign-off, run 23 | open |
+| Top repair on the routed database | runs to its end | repair stage of 6eb9ac2: 49 clock buffers, 240 slew buffers, 1 shard-pin delay cell, 0 violations (39 minutes); trim step: 2 Vt swaps, 2 slew buffers, 0 violations | runs 23 and 24 | met |
+| Top setup slack at SS, extracted | 0 ps | +15.5 ps | top sign-off, run 24 | met |
+| Top hold slack at FF, extracted | 0 ps | +9.2 ps | top sign-off, run 24 | met |
+| Top slew and capacitance | Liberty and SDC limits | 2 slew pins at every corner (worst 0.508 ns at SS), no capacitance pin | top sign-off, run 24 | open |
+| Top clocks | port skew at most 62.5 ps, clock-pin slew at most 60 ps | port skew 74.0 ps at SS, 64.0 ps at TT on 1 of 1,079 port registers; clock-pin slew met | top sign-off, run 24 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack fails on a stale pending row only, levels on the shard's lane report; clocks and electrical open | top sign-off, run 24 | open |
 | Top die (bounding box of the L) | fixed at RTL freeze | 492.48 x 487.62 um, 240,143 um2 | fixed outline, runs 11 and on | frozen |
-| Block cells, placed (planned 215,000) | none | 279,096: the top's 48,264 final cells and 8 x 28,854 of the shard | design share, run 23 | over the plan, within both levels' size limits |
-| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.1% of 77.25 mW; no SRAM enabled | power ratio on both final netlists, run 23 | met |
-| Quarter-load standard-cell power | at most 40% of full load | 35.0% | power ratio on both final netlists, run 23 | met |
-| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.19% VDD, 1.25% VSS; sum 1.46% VDD, 1.50% VSS | IR drop own check, run 23 | met |
-| Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV) | sign-off ir, run 23 | met |
-| Flat timing across both levels | no setup or hold miss | setup 0.0 ps, hold -5.5 ps at FF on the top's scan path | flat timing, run 23 | open |
-| SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 23 | met |
-| Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 23 | met |
+| Block cells, placed (planned 215,000) | none | 279,098: the top's 48,266 final cells and 8 x 28,854 of the shard | design share, run 24 | over the plan, within both levels' size limits |
+| Idle standard-cell power | at most 15% of full load, no SRAM enabled | 5.0% of 77.19 mW; no SRAM enabled | power ratio on both final netlists, run 24 | met |
+| Quarter-load standard-cell power | at most 40% of full load | 35.0% | power ratio on both final netlists, run 24 | met |
+| Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.21% VDD, 1.42% VSS; sum 1.49% VDD, 1.67% VSS | IR drop own check, run 24 | met |
+| Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV, VSS) | sign-off ir, run 24 | met |
+| Flat timing across both levels | no setup or hold miss | setup +15.5 ps at SS, hold +2.7 ps at FF | flat timing, run 24 | met |
+| SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 24 | met |
+| Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 24 | met |
 
 Slack through an SRAM rests on the typical-only SRAM view with a 10%
 derate, and power and IR drop on the stated 1.2 mW per SRAM, so those
 figures are estimates. The power ratios and the own IR drop come from the
 project's scripts run on the top's final netlist with the shard's final
-netlist in all eight places (run 23).
+netlist in all eight places (run 24).
 
 ## Tools
 
@@ -181,7 +162,13 @@ line, with the wires of any net that the router leaves in violation
 removed and routed again. Its router takes about 23 GB of memory, so
 it must not run beside the top's sign-off or flat timing (run 20's first
 start was killed for memory there). `TOP_ROUTE_REPAIR=0` passes the routed
-database on unrepaired.
+database on unrepaired. The final stage extracts the repaired top in a
+session of its own and runs a trim step on that extraction
+(`flow/hubnerite_dir/trim.tcl`, report `trim.txt`): late port registers
+moved up one clock level where the clock's slew allows, a buffer halfway
+along the routed path of each net over the slew limit, setup by Vt swaps
+only, hold with setup protected, then a route of only the nets it
+changed (about 25 minutes and 24 GB on twelve threads in run 24).
 
 ## Documents
 
