@@ -5,10 +5,11 @@
 # and writes it back. The repair stage (eco.tcl) repairs on the extraction
 # taken before its own changes, and its new wires move what it repaired:
 # on run 23's routed top it left setup at -4.2 ps at SS (two hold buffers
-# on one path), 4 pins over the slew limit (three of its slew buffers fed
-# by wires of 230 to 275 um, half of them on M2 and M3) and 4 port
-# registers late (the reset branches of shards 4 to 7, whose leaves sit
-# beyond long clock wires). This step reads the extraction of the repaired
+# on one path), 4 pins over the slew limit (three of them at slew buffers
+# fed by wires of 233 to 274 um, three quarters or more of it on M2 and
+# M3) and port registers late (the reset branches of shards 4 to 7 by the
+# project's OpenSTA script, shard 7's in sign-off), whose leaves sit
+# beyond long clock wires. This step reads the extraction of the repaired
 # top (6_1_fill.spef, from report_corners.tcl in a session of its own:
 # detailed route after extraction in one session found over a million
 # violations) and mends what it shows, in this order:
@@ -19,7 +20,8 @@
 #  - slew: one buffer halfway along the routed path from the driver to the
 #    loads over the limit, where that point stands clear of the shards;
 #    the nets over the limit are routed again with M2 and M3 mostly held
-#    back, so that long runs go to the upper layers
+#    back, to move long runs to the upper layers (in run 24 the two nets
+#    without a buffer came back on their old route)
 #  - setup: Vt swaps only, which keep each cell's outline and pins
 #  - hold: delay cells, with setup kept above its margin, and shard pins
 #    under the shard hold margin at FF as in the repair stage
