@@ -373,10 +373,15 @@ way still caches it (section 8.3).
 =============
 
 The block is not signed off. Run 24 wrote the top's views of section 7
-from its routed database and run 22 the shard's, but make handoff has not
-gathered and checked them. The misses that a chip build would inherit
-from run 24 are listed in the following table. Each stands in
-signoff/pending with its figure.
+from its routed database and run 22 the shard's. make handoff gathered
+them in run 24, and its check failed: the shard's fast Liberty view reads
+hold on the paths from the shard's response outputs into the top 18.8 ps
+better than flat timing (21.5 against 2.7 ps), and four comparisons were
+not settled by the flat path list. A chip build that times the top with
+the shard's fast view should allow 19 ps of hold on those paths, or time
+them flat. The misses that a chip build would inherit from run 24 are
+listed in the following table. Each stands in signoff/pending with its
+figure.
 
 ==================  ======================  ==================================
 Item                Figure, run 24          Effect at the chip

@@ -181,4 +181,25 @@ Not done
   fed across shard 1 by 238 um of M6 and M7 whose slew at the leaf's
   input is 160 ps at SS. A fix needs the clock tree or the register's
   placement changed, which means a new run from placement or the tree.
-- make handoff was not run, and no release was made.
+- No release was made.
+
+Hand-off
+========
+
+make handoff ran after the sign-off (04:23 to 04:34): it gathered both
+levels' GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff and
+its check ended HANDOFF CHECK FAIL, 42 passed and 5 failed. Every view
+check passed (corner, clock tree and sources of each view). Of the
+timing comparisons between the top with the shard's Liberty and flat
+timing, slow setup and hold and fast hold over register paths passed
+(+0.0, -0.0 and +6.5 ps apart, 10 ps allowed). Failed:
+
+- fast hold, shard paths: the shard's fast view reads 21.5 ps where flat
+  timing reads 2.7 ps on u_shard1/u_output.entry[0][1] into the response
+  buffer of shard 1, 18.8 ps apart against 10 allowed. The view is
+  optimistic there; flat timing, which meets hold, is the true figure;
+- slow setup and hold, fast setup over shard paths, and fast setup: flat
+  timing lists 40 paths a group (FLAT_PATHS), too few to settle the worst
+  path between a shard and the top, and at fast setup the worst path
+  listed (1,046 ps) lies above the 354 ps to which every group is listed.
+  A flat run with more paths was not made.

@@ -52,7 +52,10 @@ misses, each in `signoff/pending` with its figure:
   beyond 238 um of clock wire across shard 1.
 
 Flat timing across both levels passes (setup +15.5 ps at SS, hold +2.7 ps
-at FF). With the new pending rows, `signoff run --only
+at FF). `make handoff` gathered both levels' views and its check failed,
+42 of 47 items passed: the shard's fast view reads hold on a shard-to-top
+path 18.8 ps better than flat timing (limit 10 ps), and four comparisons
+were not settled by flat timing's list of 40 paths a group. With the new pending rows, `signoff run --only
 slack,clocks,electrical,levels` on run 24's build, after the shard's
 sign-off alone, gives slack and levels PASS, clocks and electrical OPEN:
 the two rows above are then the top's only misses in run 24.
@@ -112,6 +115,7 @@ it. Rows that name an earlier run were not measured again in run 24.
 | Static IR drop at 1.25 times full load | at most 3% per rail (shard 1.0%, top 2.0%) | shard 0.27% VDD, 0.25% VSS; top 1.21% VDD, 1.42% VSS; sum 1.49% VDD, 1.67% VSS | IR drop own check, run 24 | met |
 | Static IR drop in sign-off, full load | top's share 1.6% | worst rail 1.45% (10.13 mV, VSS) | sign-off ir, run 24 | met |
 | Flat timing across both levels | no setup or hold miss | setup +15.5 ps at SS, hold +2.7 ps at FF | flat timing, run 24 | met |
+| Hand-off views against flat timing | within 10 ps, each comparison settled | 42 of 47 items pass; shard fast view 18.8 ps optimistic on shard-to-top hold; 4 comparisons not settled by 40 flat paths a group | make handoff, run 24 | open |
 | SLVT share | at most 35% of cells | shard 0.9%, top 1.7% (both final) | design share, run 24 | met |
 | Scan shift, both final netlists | every chain shifts | shard 804 bits; top 44,770 bits; none wrong | scan shift, run 24 | met |
 
