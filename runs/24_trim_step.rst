@@ -6,7 +6,9 @@ Run 24 takes the top's repaired database that the repair stage of commit
 6eb9ac2 made on run 23's routed top (runs/23_repair_stage.rst, "Repair
 stage at the head"), adds a trim step to the final stage (commit 032eb5d)
 and signs both levels off with one make signoff with --record. The shard
-is unchanged from run 22. Everything ran at commit 032eb5d.
+is unchanged from run 22. Everything ran at commit 032eb5d. Commit
+6100ebf then changed comments of trim.tcl only, and the keys of the final
+and views stages were adopted for the existing results.
 
 Repair stage kept
 =================
