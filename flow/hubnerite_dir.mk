@@ -270,7 +270,8 @@ top_eco_command       = $(call top_final_run,$(FLOW_COMMON_DIR)/report_corners.t
 # were within it, and their rerouted leaves cost 8 ps of hold at FF
 # (+9.2 to +1.1 ps, the project's OpenSTA script on its own extraction).
 # The nets over the slew limit are routed with M2 and M3 at a tenth of
-# their capacity, so that their long runs move up.
+# their capacity, to move their long runs up; in run 24 the two nets that
+# got no buffer came back on their old M2 and M3 route all the same.
 TOP_TRIM_MARGINS      = TRIM_SETUP_MARGIN=15 TRIM_HOLD_MARGIN=8 TRIM_PORT_MARGIN=0 TRIM_CLOCK_SLEW=60 \
                         TRIM_LOW_LAYER_ADJUSTMENT=0.9 ECO_SHARD_HOLD_MARGIN=25
 top_final_after      := eco
