@@ -71,9 +71,8 @@ Changes since run 23:
 - The repair stage's database of 6eb9ac2 was kept: the only later change
   to its script is one blank line, and its stage key was adopted.
 
-CI (`bash .ci/run` in a clean clone with an empty HOME) passed at 83cf89f,
-which differs from the head only in comments of the trim step and in
-documents.
+CI (`bash .ci/run` in a clean clone with an empty HOME) passed at 1fb0b2d,
+which differs from the head only in a comment of flow/hubnerite_dir.mk.
 
 RTL freeze stood at commit 84c6534; the RTL changes since were made
 against the frozen outline, which still holds: an L in a 492.48 x 487.62
